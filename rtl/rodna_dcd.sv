@@ -1,0 +1,462 @@
+module rodna_dcd
+  import rodna_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         clk_fab,
+  input  logic         rst_core_n,
+  input  logic         rst_fab_n,
+
+  input  logic         ed_valid,
+  output logic         ed_ready,
+  input  logic [1:0]   ed_kind,
+  input  logic [47:0]  ed_data,
+  input  logic         ed_last,
+
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hresp,
+
+  input  logic         tck,
+  input  logic         tms,
+  input  logic         tdi,
+  output logic         tdo,
+  input  logic         trst_n,
+  input  logic         test_clk,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out,
+
+  output logic         mr_req_valid,
+  input  logic         mr_req_ready,
+  output logic [31:3]  mr_req_addr,
+  output logic [3:0]   mr_req_len,
+  input  logic         mr_rsp_valid,
+  output logic         mr_rsp_ready,
+  input  logic [63:0]  mr_rsp_data,
+
+  output logic         mw_valid,
+  input  logic         mw_ready,
+  output logic [31:3]  mw_addr,
+  output logic [63:0]  mw_data,
+  output logic [7:0]   mw_strb,
+
+  input  logic [136:0] de_in,
+  output logic [136:0] de_out
+);
+
+  // clocks and resets
+  logic test_mode;
+  logic core_clk;
+  logic fab_clk;
+  logic core_rst_n;
+
+  rodna_clock_mux u_core_clock_mux (
+    .clk_func (clk_core),
+    .clk_test (test_clk),
+    .select_test (test_mode),
+    .clk_out (core_clk)
+  );
+
+  rodna_clock_mux u_fab_clock_mux (
+    .clk_func (clk_fab),
+    .clk_test (test_clk),
+    .select_test (test_mode),
+    .clk_out (fab_clk)
+  );
+
+  rodna_reset_sync u_core_reset_sync (
+    .clk (core_clk),
+    .rst_in_n (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  // scan ports are stitched by the flow
+  assign scan_out = '0;
+
+  // configuration and status between the AHB registers and the core
+  logic cfg_ready;
+  logic cfg_enable;
+  logic [3:0][28:0] cfg_buffer_base;
+  logic [31:0] status_mb_count;
+  logic [15:0] status_error_count;
+  logic [3:0] status_buffer_busy;
+  logic status_busy;
+
+  // BIST control and status
+  logic bist_quiesce;
+  logic core_quiet;
+  logic bist_active;
+  bist_status_t bist_status;
+
+  // window cache read port of the array
+  logic cache_rd_en;
+  logic cache_rd_half;
+  logic cache_rd_chroma;
+  logic [7:0] cache_rd_addr;
+  logic [1:0][63:0] cache_rd_luma;
+  logic [63:0] cache_rd_chroma_data;
+
+  // coefficient queue read port of the array
+  logic queue_rd_en;
+  logic [7:0] queue_rd_addr;
+  logic [191:0] queue_rd_data;
+
+  // blocks, slot releases and macroblocks
+  logic job_valid;
+  logic job_ready;
+  block_job_t job;
+  logic slot_free_valid;
+  logic slot_free_half;
+  logic [3:0] slot_free_slot;
+  logic write_job_valid;
+  logic write_job_ready;
+  write_job_t write_job;
+  logic mb_written;
+
+  // array results, one block row a beat
+  logic out_valid;
+  logic out_ready;
+  logic [2:0] out_mb_tag;
+  logic [2:0] out_block;
+  logic [1:0] out_row;
+  logic [3:0][15:0] out_data;
+
+  // memory functional ports, in macro order
+  logic [12:0] mem_men;
+  logic [12:0] mem_wen;
+  logic [12:0] mem_ren;
+  logic [12:0][7:0] mem_addr;
+  logic [12:0][63:0] mem_din;
+  logic [12:0][63:0] mem_dout;
+
+  // front end: intake, queue, header store, sequencer, window fetch and cache
+  logic [7:0] intake_queue_tail;
+  logic intake_queue_space;
+  logic intake_queue_wr_en;
+  logic [1:0] intake_queue_wr_row;
+  logic [7:0] intake_queue_wr_addr;
+  logic [47:0] intake_queue_wr_data;
+  logic intake_queue_push;
+  logic [2:0] queue_release_count;
+  logic queue_release;
+
+  logic [4:0] header_alloc_slot;
+  logic header_space;
+  logic header_wr_en;
+  logic [7:0] header_wr_addr;
+  logic [31:0] header_wr_data;
+  logic header_commit;
+  logic header_release;
+  logic [4:0] header_committed;
+  logic header_rd_en;
+  logic [7:0] header_rd_addr;
+  logic [31:0] header_rd_data;
+
+  logic [3:0] picture_valid;
+  logic [3:0][47:0] picture_header;
+  logic [3:0][2:0][28:0] picture_base;
+  logic picture_release;
+  logic [1:0] picture_release_index;
+
+  logic fetch_valid;
+  logic fetch_ready;
+  logic [4:0] fetch_header_slot;
+  logic [1:0] fetch_picture;
+  logic [1:0] fetch_halves;
+  logic [1:0][3:0] fetch_cache_slot;
+  logic place_valid;
+  logic [5:0][1:0][15:0] place_block;
+  logic fill_done_valid;
+  logic fill_done_half;
+  logic [3:0] fill_done_slot;
+  logic fill_push_valid;
+  logic fill_push_ready;
+  logic [15:0] fill_push;
+  logic outstanding_reads;
+
+  rodna_intake u_intake (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .cfg_ready (cfg_ready),
+    .cfg_enable (cfg_enable),
+    .cfg_buffer_base (cfg_buffer_base),
+    .quiesce (bist_quiesce),
+    .ed_valid (ed_valid),
+    .ed_ready (ed_ready),
+    .ed_kind (ed_kind),
+    .ed_data (ed_data),
+    .ed_last (ed_last),
+    .queue_tail (intake_queue_tail),
+    .queue_space (intake_queue_space),
+    .queue_wr_en (intake_queue_wr_en),
+    .queue_wr_row (intake_queue_wr_row),
+    .queue_wr_addr (intake_queue_wr_addr),
+    .queue_wr_data (intake_queue_wr_data),
+    .queue_push (intake_queue_push),
+    .header_slot (header_alloc_slot),
+    .header_space (header_space),
+    .header_wr_en (header_wr_en),
+    .header_wr_addr (header_wr_addr),
+    .header_wr_data (header_wr_data),
+    .header_commit (header_commit),
+    .picture_valid (picture_valid),
+    .picture_header (picture_header),
+    .picture_base (picture_base),
+    .picture_release (picture_release),
+    .picture_release_index (picture_release_index),
+    .error_count (status_error_count),
+    .buffer_busy (status_buffer_busy)
+  );
+
+  rodna_coef_queue u_coef_queue (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .tail (intake_queue_tail),
+    .space (intake_queue_space),
+    .wr_en (intake_queue_wr_en),
+    .wr_row (intake_queue_wr_row),
+    .wr_addr (intake_queue_wr_addr),
+    .wr_data (intake_queue_wr_data),
+    .push (intake_queue_push),
+    .release_valid (queue_release),
+    .release_count (queue_release_count),
+    .rd_en (queue_rd_en),
+    .rd_addr (queue_rd_addr),
+    .rd_data (queue_rd_data),
+    .mem_men (mem_men[9:6]),
+    .mem_wen (mem_wen[9:6]),
+    .mem_ren (mem_ren[9:6]),
+    .mem_addr (mem_addr[9:6]),
+    .mem_din (mem_din[9:6]),
+    .mem_dout (mem_dout[9:6])
+  );
+
+  rodna_header_store u_header_store (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .alloc_slot (header_alloc_slot),
+    .space (header_space),
+    .wr_en (header_wr_en),
+    .wr_addr (header_wr_addr),
+    .wr_data (header_wr_data),
+    .commit (header_commit),
+    .committed (header_committed),
+    .release_slot (header_release),
+    .rd_en (header_rd_en),
+    .rd_addr (header_rd_addr),
+    .rd_data (header_rd_data),
+    .mem_men (mem_men[10]),
+    .mem_wen (mem_wen[10]),
+    .mem_ren (mem_ren[10]),
+    .mem_addr (mem_addr[10]),
+    .mem_din (mem_din[10]),
+    .mem_dout (mem_dout[10])
+  );
+
+  rodna_sequencer u_sequencer (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .header_committed (header_committed),
+    .header_rd_en (header_rd_en),
+    .header_rd_addr (header_rd_addr),
+    .header_rd_data (header_rd_data),
+    .header_release (header_release),
+    .picture_valid (picture_valid),
+    .picture_header (picture_header),
+    .picture_base (picture_base),
+    .picture_release (picture_release),
+    .picture_release_index (picture_release_index),
+    .queue_release (queue_release),
+    .queue_release_count (queue_release_count),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .fetch_header_slot (fetch_header_slot),
+    .fetch_picture (fetch_picture),
+    .fetch_halves (fetch_halves),
+    .fetch_cache_slot (fetch_cache_slot),
+    .place_valid (place_valid),
+    .place_block (place_block),
+    .fill_done_valid (fill_done_valid),
+    .fill_done_half (fill_done_half),
+    .fill_done_slot (fill_done_slot),
+    .slot_free_valid (slot_free_valid),
+    .slot_free_half (slot_free_half),
+    .slot_free_slot (slot_free_slot),
+    .job_valid (job_valid),
+    .job_ready (job_ready),
+    .job (job),
+    .write_job_valid (write_job_valid),
+    .write_job_ready (write_job_ready),
+    .write_job (write_job),
+    .mb_written (mb_written),
+    .mb_count (status_mb_count),
+    .busy (status_busy)
+  );
+
+  rodna_window_fetch u_window_fetch (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .quiesce (bist_quiesce),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .fetch_header_slot (fetch_header_slot),
+    .fetch_picture (fetch_picture),
+    .fetch_halves (fetch_halves),
+    .fetch_cache_slot (fetch_cache_slot),
+    .picture_header (picture_header),
+    .picture_base (picture_base),
+    .place_valid (place_valid),
+    .place_block (place_block),
+    .fill_push_valid (fill_push_valid),
+    .fill_push_ready (fill_push_ready),
+    .fill_push (fill_push),
+    .mr_req_valid (mr_req_valid),
+    .mr_req_ready (mr_req_ready),
+    .mr_req_addr (mr_req_addr),
+    .mr_req_len (mr_req_len)
+  );
+
+  rodna_window_cache u_window_cache (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .fill_push_valid (fill_push_valid),
+    .fill_push_ready (fill_push_ready),
+    .fill_push (fill_push),
+    .mr_rsp_valid (mr_rsp_valid),
+    .mr_rsp_ready (mr_rsp_ready),
+    .mr_rsp_data (mr_rsp_data),
+    .fill_done_valid (fill_done_valid),
+    .fill_done_half (fill_done_half),
+    .fill_done_slot (fill_done_slot),
+    .outstanding (outstanding_reads),
+    .rd_en (cache_rd_en),
+    .rd_half (cache_rd_half),
+    .rd_chroma (cache_rd_chroma),
+    .rd_addr (cache_rd_addr),
+    .rd_luma (cache_rd_luma),
+    .rd_chroma_data (cache_rd_chroma_data),
+    .mem_men (mem_men[5:0]),
+    .mem_wen (mem_wen[5:0]),
+    .mem_ren (mem_ren[5:0]),
+    .mem_addr (mem_addr[5:0]),
+    .mem_din (mem_din[5:0]),
+    .mem_dout (mem_dout[5:0])
+  );
+
+  // prediction array
+  rodna_pred_array u_pred_array (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .job_valid (job_valid),
+    .job_ready (job_ready),
+    .job (job),
+    .slot_free_valid (slot_free_valid),
+    .slot_free_half (slot_free_half),
+    .slot_free_slot (slot_free_slot),
+    .cache_rd_en (cache_rd_en),
+    .cache_rd_half (cache_rd_half),
+    .cache_rd_chroma (cache_rd_chroma),
+    .cache_rd_addr (cache_rd_addr),
+    .cache_rd_luma (cache_rd_luma),
+    .cache_rd_chroma_data (cache_rd_chroma_data),
+    .queue_rd_en (queue_rd_en),
+    .queue_rd_addr (queue_rd_addr),
+    .queue_rd_data (queue_rd_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_mb_tag (out_mb_tag),
+    .out_block (out_block),
+    .out_row (out_row),
+    .out_data (out_data)
+  );
+
+  // output writer
+  rodna_output_writer u_output_writer (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .write_job_valid (write_job_valid),
+    .write_job_ready (write_job_ready),
+    .write_job (write_job),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_mb_tag (out_mb_tag),
+    .out_block (out_block),
+    .out_row (out_row),
+    .out_data (out_data),
+    .mb_written (mb_written),
+    .mw_valid (mw_valid),
+    .mw_ready (mw_ready),
+    .mw_addr (mw_addr),
+    .mw_data (mw_data),
+    .mw_strb (mw_strb),
+    .mem_men (mem_men[12:11]),
+    .mem_wen (mem_wen[12:11]),
+    .mem_ren (mem_ren[12:11]),
+    .mem_addr (mem_addr[12:11]),
+    .mem_din (mem_din[12:11]),
+    .mem_dout (mem_dout[12:11])
+  );
+
+  assign core_quiet = !outstanding_reads;
+
+  // AHB-Lite registers and their crossing to the core
+  rodna_ahb_regs u_ahb_regs (
+    .fab_clk (fab_clk),
+    .fab_rst_n (rst_fab_n),
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .hsel (ahb_hsel),
+    .haddr (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize (ahb_hsize),
+    .hwdata (ahb_hwdata),
+    .hready (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata (ahb_hrdata),
+    .hresp (ahb_hresp),
+    .cfg_ready (cfg_ready),
+    .cfg_enable (cfg_enable),
+    .cfg_buffer_base (cfg_buffer_base),
+    .status_mb_count (status_mb_count),
+    .status_error_count (status_error_count),
+    .status_buffer_busy (status_buffer_busy),
+    .status_busy (status_busy),
+    .bist_status (bist_status)
+  );
+
+  // display pass-through
+  rodna_passthru u_passthru (
+    .clk (fab_clk),
+    .data_in (de_in),
+    .data_out (de_out)
+  );
+
+  // test access port
+  logic bist_start_tck;
+  bist_status_t bist_status_tck;
+
+  rodna_tap u_tap (
+    .tck (tck),
+    .trst_n (trst_n),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo),
+    .test_mode (test_mode),
+    .bist_start (bist_start_tck),
+    .bist_status (bist_status)
+  );
+
+  // memory BIST, collars and the 13 macros
+  // (macro order: wc_y0_f, wc_y1_f, wc_c_f, wc_y0_b, wc_y1_b, wc_c_b, cq_0, cq_1, cq_2, cq_3, hv, os_0, os_1)
+
+endmodule
