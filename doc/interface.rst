@@ -147,7 +147,8 @@ scan modes).
      - 1, 8, 8
      - ``test_clk``
      - 40%
-     - scan enable and the eight chains
+     - scan enable and the eight chains; ``scan_en`` must be low outside the
+       scan modes, because it also drives the clock gates' test enable
 
 Every handshake is valid/ready. A transfer takes place on a rising clock edge
 where both are high. A sender that raises valid holds it and its payload until
@@ -482,7 +483,7 @@ writes, with an OKAY response. Every transfer has no wait state.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x2 while the core is in reset
+     - 0x3 while the core is in reset
      - bit 0 ``core_reset``, bit 1 ``refresh``, bit 2 ``busy`` (macroblocks
        in the pipeline), bits 7 to 4 ``buffer_busy`` (a picture in the block
        uses buffer n)
@@ -579,11 +580,12 @@ Where requests meet
    * - AHB write and a core update of the same status register
      - the core's value wins. Status registers are read-only
    * - AHB write of ``BUFFER_BASEn`` while a picture that names buffer n is in
-     the block
+       the block
      - the picture keeps the address sampled at its header
    * - BIST_START during decoding
      - decoding stops as described under memory BIST, and the pictures in the
-       block are lost
+       block are lost. A write already offered on ``mw`` stays offered until
+       it is taken, and staged macroblocks not yet offered are dropped
    * - BIST_START while BIST runs
      - ignored
    * - a fifth picture header, a full coefficient queue (256 blocks) or a

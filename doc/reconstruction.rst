@@ -69,7 +69,7 @@ a vector (``vx``, ``vy``) in half samples of the full-resolution plane.
      - vector p, field ``field_select`` of vector p
      - vector 0 converted to frame units
    * - frame, dual prime
-     - vectors p and p + 2, each from its own field
+     - vectors p and p + 2, each from the field its ``field_select`` names
      - vectors 0 and 2 converted to frame units
    * - field, field
      - the vector, field ``field_select``

@@ -1,0 +1,414 @@
+Rodna-DCD specification
+=======================
+
+Rodna-DCD reconstructs 1080i30 4:2:0 MPEG-2 pictures at half resolution in
+each direction, so that the set-top decoder can show HD streams on its SD
+outputs. It keeps the 4x4 low-frequency corner of every dequantized block,
+forms each motion-compensated prediction directly as 4x4 DCT coefficients from
+decimated reference samples, adds the residual and inverse-transforms 4x4. The
+arithmetic is defined in the reconstruction chapter, and the ports, streams,
+registers, TAP and BIST behaviour in the interface chapter.
+
+The block is one flat level, ``rodna_dcd``, in IHP SG13G2 at 137 MHz, with 13
+kit SRAMs and about 31,000 standard cells as placed. Figures in this chapter
+that rest on unit estimates or on typical Liberty energies are estimates until
+trial synthesis and the first placed run.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` and ``clk_fab`` each enter through a ``rodna_clock_mux``
+(``sg13g2_mux2_2``), which selects ``test_clk`` while ``test_mode`` is high.
+``test_mode`` comes from the TAP's CHAIN instruction through one buffer
+instance, ``u_tap/u_test_mode_buf``, and every mode's constraints set case
+analysis on its output pin. The BIST controller's active signal leaves through
+``u_mbist/u_active_buf`` in the same way. The trees switch source without
+glitch protection, which is why the test program resets both domains after
+leaving CHAIN.
+
+=========  ===========================  ==========================================
+mode       clocks                       case analysis
+=========  ===========================  ==========================================
+func       ``clk_core``, ``clk_fab``,   ``test_mode`` 0, ``scan_en`` 0
+           ``tck``
+shift      ``test_clk``, ``tck``        ``test_mode`` 1, ``scan_en`` 1
+capture    ``test_clk``, ``tck``        ``test_mode`` 1
+mbist      ``clk_core``, ``clk_fab``,   ``test_mode`` 0, ``scan_en`` 0, BIST
+           ``tck``                      active 1
+=========  ===========================  ==========================================
+
+In capture mode ``scan_en`` is left free, with an input delay of 0 to 40% of
+the ``test_clk`` period. Its fall after the last shift edge is then timed for
+setup, hold and clock gating at both corners.
+
+Every mode is timed for setup and hold at the slow corner (1.08 V, 125 C) and
+at the fast corner. Uncertainty is 3% of each period for setup and 50 ps for
+hold, with 5% OCV derates. The kit has no common fast corner for both libraries, so the
+fast corner pairs the standard cells' ``fast_1p32V_m40C`` with the SRAMs'
+``fast_1p32V_m55C``.
+
+Signals between the three functional clocks cross through ``rodna_sync`` (two
+flops). Crossings are constrained with ``set_max_delay -ignore_clock_latency``
+of one destination period and ``set_false_path -hold``. Clock groups are not
+used, so that a path that misses its synchronizer still fails timing.
+
+Control state has a synchronous active-low reset, and datapath registers have
+none. ``rst_core_n`` passes through ``rodna_reset_sync`` (two ``clk_core``
+stages). ``rst_fab_n`` is the AHB segment's HRESETn, which the system releases
+in step with ``clk_fab``, and is used directly, so the slave takes a transfer in
+the first cycle after release like the masters that share it. The pass-through
+stages have no reset. What each reset does alone and together, and its minimum
+length, is given in the interface chapter.
+
+Configuration and status cross between ``rodna_ahb_regs`` and the core through
+one handshake each way, and each side passes an in-reset flag to the other
+through a synchronizer. A handshake returns to idle when either side is in
+reset. The core holds a refresh-needed level from its reset until a complete
+refresh has arrived, and while the fabric side sees the level it sends
+``CONTROL`` and then ``BUFFER_BASE0`` to ``BUFFER_BASE3``, starting again from
+``CONTROL`` after a reset of its own. A fabric reset alone sends nothing, so a
+decoding core never receives reset values. The intake keeps ``ed_ready`` low
+while the level is set and then discards beats until a picture header.
+
+Units and data flow
+-------------------
+
+==========================  ==================================================  ======
+module                      job                                                 cells
+==========================  ==================================================  ======
+``rodna_intake``            takes beats, keeps each block's corner, writes      800
+                            headers and vectors, holds picture headers
+``rodna_coef_queue``        4 x 256x48, one corner row a macro                  600
+``rodna_header_store``      1 x 256x32, header and vectors of a macroblock      300
+``rodna_sequencer``         walks macroblocks, fetches up to 7 ahead, issues    1,500
+                            block jobs
+``rodna_window_fetch``      clamped read requests for each direction's regions  1,000
+``rodna_window_cache``      6 x 256x64, fill buffer, alignment, broadcast       2,500
+``rodna_pred_array``,       ``LANES`` lanes, phase tables, transpose buffer,    21,000
+``rodna_lane``              pass control
+``rodna_output_writer``     rounding, clamping, 2 x 256x64 staging, writes      1,200
+``rodna_ahb_regs``          registers, counters, crossing to the core           1,000
+``rodna_passthru``          two ``clk_fab`` stages of 137 bits                  300
+``rodna_tap``               TAP controller, 4-bit IR                            300
+``rodna_mbist``,            March C- controller, one collar a macro             2,500
+``rodna_bist_collar``
+==========================  ==================================================  ======
+
+Cell counts are estimates at 12 lanes.
+
+Kit cells named in RTL sit in wrappers: ``rodna_sram_256x64``,
+``rodna_sram_256x48`` and ``rodna_sram_256x32`` (``A_DLY`` tied high, byte masks
+tied to ones), ``rodna_clock_gate`` (``sg13g2_slgcp_1``, test enable on
+``scan_en``), ``rodna_clock_mux``, ``rodna_sync``, ``rodna_reset_sync`` and
+``rodna_keep_buf``.
+
+The intake writes each kept corner row into its own queue macro, so a block's
+corner is one address, and writes the macroblock's header and vectors into a
+header store slot. The sequencer reads committed macroblocks and has the window
+fetch request each direction's luma and chroma regions. Once a macroblock's
+slots are filled its block jobs go to the array, which runs the vertical pass
+from the window, the horizontal pass from its transpose buffer with the residual
+preloaded, and the two inverse-transform passes from register buffers. The
+writer puts each macroblock's 12 words into staging and writes them in header
+order.
+
+==================  =========================  =====================================
+store               macros                     capacity
+==================  =========================  =====================================
+coefficient queue   4 x 256x48                 256 blocks (42 six-block macroblocks)
+header store        1 x 256x32                 32 macroblocks, 8-word slots
+window cache        6 x 256x64                 16 slots of 16 words per bank
+output staging      2 x 256x64                 512 words (42 macroblock outputs)
+picture headers     registers                  4 pictures, 3 buffer addresses each
+==================  =========================  =====================================
+
+Throughput
+~~~~~~~~~~
+
+One prediction of one block is a vertical pass of 32 dot products of length 8
+(256 multiply-accumulates) and a horizontal pass of 16 of length 8 (128). The
+inverse transform is two passes of 16 dot products of length 4 (128). A
+bidirectional macroblock therefore needs 6 x (2 x 384 + 128) = 5,376
+multiply-accumulates.
+
+The line rate allows 137 MHz / (120 x 68 macroblocks x 30 frames/s) = 559.6
+cycles a macroblock, 560 in round figures. The target is at most 5,760 /
+``LANES`` cycles per bidirectional macroblock, which asks for the lanes to be
+busy 5,376 / 5,760 = 93.3% of the time.
+
+=====  ==================  ============  ====================  ===============
+lanes  vertical waves      lower bound   target (5,760/LANES)  margin to 559.6
+=====  ==================  ============  ====================  ===============
+11     288 cycles          488.7         523.6                 6.4%
+12     288 cycles          448.0         480.0                 14.2%
+13     288 cycles          413.5         443.1                 20.8%
+14     288 cycles          384.0         411.4                 26.5%
+16     192 cycles          336.0         360.0                 35.7%
+=====  ==================  ============  ====================  ===============
+
+Vertical work comes in waves of 8 cycles, one broadcast row a cycle, and lane
+(u, c) takes sample c of each row. The 32 dot products of a block and direction
+need ceil(32 / ``LANES``) waves, so a bidirectional macroblock holds the
+broadcast row for 12 x 8 x ceil(32 / ``LANES``) cycles (second column). The
+lanes that a wave leaves over take buffer-fed work, the horizontal and inverse
+passes of earlier blocks, and consecutive blocks and directions follow each
+other with no drain between macroblocks. The schedule model
+(``model/rodna_schedule.tcl``) checks the schedule cycle by cycle at 11, 12 and
+16 lanes.
+
+``LANES`` in ``rodna_pkg`` is 12. Trial synthesis sets it to the value from 11
+to 16 that comes nearest 31,000 placed cells, and every value in that range must
+work. The unit estimates add up to 33,000 cells at 12 lanes before repair and
+clock cells, so 11 or 12 is expected. If 11 lanes still places above 31,000
+cells, the planned size is corrected and the function kept.
+
+Lane timing
+-----------
+
+A reference sample reaches a lane operand four cycles after its address is
+formed. Nothing else fits in the SRAM cycle, because the macro's clock-to-output
+is 5.2 ns at the slow corner.
+
+=====  =============================================  ==========================
+cycle  work                                           register at its end
+=====  =============================================  ==========================
+1      array control forms the bank address           address register at the
+                                                      macro
+2      SRAM read                                      capture register beside
+                                                      the macro's pins
+3      selection of the block's 8 samples, route to   broadcast register
+       the array
+4      fan-out to every lane                          lane operand register
+5      16-bit by 12-bit multiply                      product register
+6      accumulate (one-cycle loop)                    28-bit accumulator
+=====  =============================================  ==========================
+
+The phase tables are constant logic generated from the same script as the
+model's tables (``model/gen_tables.tcl``).
+
+Window cache
+------------
+
+Each direction has three banks. Luma is interleaved by 64-bit word column over
+Y0 (even words) and Y1 (odd words), so the 4-aligned 12-sample row segment that
+a macroblock's two blocks of one row need is one read of each bank. The chroma
+bank holds Cb and Cr. In memory each chroma word holds four Cb and four Cr
+samples, so the fill sorts each region row of two words into one Cb word and one
+Cr word, and a chroma row is one read.
+
+A macroblock's luma region in one direction is at most 16 rows of two words
+(two fields of 8 rows, or 12 frame rows), which is 16 words of each luma bank.
+Its chroma region is 8 rows of a Cb and a Cr word, 16 words of the chroma bank.
+A bank of 256 words therefore holds 16 slots. A bidirectional macroblock takes
+one slot in each half, and dual prime puts its second prediction in the
+backward half. A slot is freed only after the array's last read of it.
+
+The cache reserves a slot before the fetch requests it, and because answers come
+in request order the fill knows each word's slot and row from its count. Array
+reads always win. A small fill buffer per bank group writes a word only in a
+cycle that the array does not read that bank, and ``mr_rsp_ready`` is low while
+it is full. At 12 lanes the array reads a half's luma banks in 96 of the 480
+cycles and its chroma bank in 48, while the fill needs 32 and 16 writes. A
+bidirectional macroblock reads at most 96 words, 20% of the read stream at 480
+cycles.
+
+Memory BIST
+-----------
+
+``rodna_mbist`` runs March C- (An Introduction to Mixed-Signal IC Test and
+Measurement, chapter 16, section 16.4.2) with a solid and a checkerboard
+background through the macros' BIST ports, one operation a cycle. The collar
+beside each macro registers the command, drives the even bits of
+``A_BIST_DIN`` from one pattern net and the odd bits from another, and compares
+the registered read data. Its clock and the macro's ``A_BIST_CLK`` are gated
+off outside the macro's group.
+
+March C- makes 10 operations an address, so one background takes 2,560 cycles,
+a group 5,120 and the four groups 20,480. The wait for outstanding read
+answers, the idle cycles around each change of ``A_BIST_EN`` and the collar
+pipeline add the rest of the run length given in the interface chapter.
+
+Groups keep BIST power near that of decode. With the typical Liberty energies
+(256x64: 49.6 pJ a read, 63.4 pJ a write) and equal numbers of reads and writes,
+a macro draws 7.7 mW (256x64), 5.9 mW (256x48) or 4.1 mW (256x32) at 137 MHz.
+
+=====  ================================  ========================
+group  macros                            macro power (estimate)
+=====  ================================  ========================
+1      ``wc_y0_f``, ``wc_y1_f``,         23.2 mW
+       ``wc_c_f``
+2      ``wc_y0_b``, ``wc_y1_b``,         23.2 mW
+       ``wc_c_b``
+3      ``cq_0`` to ``cq_3``              23.6 mW
+4      ``hv``, ``os_0``, ``os_1``        19.6 mW
+=====  ================================  ========================
+
+All 13 macros at once would draw 89.7 mW.
+
+Floorplan
+---------
+
+The core is sized at 52% utilization of standard cells and macros, 1.6 times as
+wide as it is tall. Macro sizes are those of the kit LEFs.
+
+=========================  ==========================================
+item                       size
+=========================  ==========================================
+256x64 macro               784.48 x 118.78 um, 93,181 um2 (8 used)
+256x48 macro               596.48 x 118.78 um, 70,850 um2 (4 used)
+256x32 macro               416.64 x 118.78 um, 49,488 um2 (1 used)
+macros                     1,078,332 um2
+standard cells (estimate)  620,000 um2
+core at 52%                3.266 mm2
+core at 1.6:1              2,286 x 1,429 um
+=========================  ==========================================
+
+The kit macros have every signal pin on one long edge (Metal2) and block
+Metal1 to Metal4, so no signal crosses a macro north to south. Macros therefore
+stand in facing pairs, the lower one mirrored (MX), with both pin edges on a
+shared channel of 70 um that opens toward the centre. A pair is 2 x 118.78 + 70
+= 307.56 um tall. Pairs stand back to back, and narrower macros are aligned to
+the strip's inner edge so that every channel mouth faces the array at the same
+distance.
+
+=======  ========  =====================================  ===================
+strip    width     from the south (y in um)               top
+=======  ========  =====================================  ===================
+west     784.48    ``wc_y0_f``/``wc_y1_f`` 0,             972.68
+                   ``wc_c_f``/``wc_c_b`` 307.56,
+                   bus channel 615.12,
+                   ``wc_y0_b``/``wc_y1_b`` 665.12
+east     784.48    ``os_0``/``os_1`` 0,                   1,428.7 (``hv``
+                   ``cq_0``/``cq_1`` 307.56,              channel)
+                   bus channel 615.12,
+                   ``cq_2``/``cq_3`` 665.12,
+                   ``hv`` 1,239.9, its channel 1,358.7
+=======  ========  =====================================  ===================
+
+``hv`` is mirrored so that its pins face a 70 um channel along the north edge,
+where the intake writes it. The centre between the strips is 717 um wide, 677
+um inside the 20 um halos that macros keep toward it. Channel mouths get soft
+placement blockages so that global routing does not overflow there.
+
+The channel width comes from what sits in it. For one 256x64 macro these are
+the read capture register (64 ``sg13g2_sdfrbpq_1``, 4,064 um2), the write data,
+address and enable registers (75 flops, 4,763 um2), the collar (about 2,100
+um2), one hold delay cell per timed input (at most 2,466 um2) and input drivers
+(about 650 um2). That is about 14,100 um2 a macro and 28,300 um2 a pair, 52% of
+a 70 x 784.48 um channel (estimate).
+
+The centre holds the broadcast register and the lane array against the west
+channel mouths, then the transpose buffer, inverse-transform control and output
+writer toward the east strip. The intake, sequencer, AHB registers, TAP and
+BIST controller take the north band, the window fetch and ``mr`` pins the south
+west, and the output stream and ``mw`` pins the south east. The entropy decoder,
+AHB-Lite, test, clock and reset pins are on the north edge (166 pins), and the
+memory streams on the south edge (204 pins).
+
+The pass-through bus crosses both strips in the 50 um bus channels, which carry
+no cells other than the bus's own repeaters. ``de_in`` pins are on the west edge
+and ``de_out`` pins on the east edge, at the channel's height, on Metal3 and
+Metal5. At the 0.42 um pitch of both layers a channel has 119 tracks on each,
+and the 137 bits use 58% of the 238. Stage 1 sits at the west strip's inner edge
+and stage 2 at the east strip's, so each pin-to-stage path crosses 784 um with
+55% of the 10 ns period, and the stage-to-stage path crosses the centre with a
+whole period.
+
+Power grid
+----------
+
+Metal1 carries the follow-pin rails. Metal5 straps run over every macro,
+crossing its Metal4 ``VDD``, ``VDDARRAY`` and ``VSS`` pins, and TopMetal1
+vertical and TopMetal2 horizontal straps cover the whole block. ``VDDARRAY``
+joins ``VDD``. Each rail is fed only at six TopMetal2 taps, three on the north
+edge and three on the south, at 1/6, 1/2 and 5/6 of the width (381, 1,143 and
+1,905 um). No signal uses TopMetal1 or TopMetal2.
+
+The static drop limit is 2% per rail at 1.25 times the power of sustained
+bidirectional decode. Drop is linear in current, so at the workload's own
+power, which sign-off analyses, the drop must stay within 2% / 1.25 = 1.6%
+(19.2 mV of the typical 1.20 V). BIST power has no activity uncertainty to
+cover, so the project's IR run at BIST power holds it to the 2% itself.
+
+Clock trees
+-----------
+
+Each tree is built below its clock multiplexer with at most 8 sinks a driver,
+the kit's fanout limit. The fabric tree reaches the AHB registers in the north
+band and the two pass-through stages. Clock gates sit on the lane array, the
+transpose buffer, the BIST logic and the macros' BIST clocks.
+
+Every SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is reached 0.45 to 0.6 ns
+ahead of the registers at the slow corner. The read gains that much, and the
+macro inputs need far less hold repair. Macro input setup is negative in the
+kit's Liberty (about -0.9 ns on ``A_DIN``), so the input paths can spare it.
+
+The figures below are the kit's Liberty values at the smallest slew and load,
+which is the short side for hold. The clock-path OCV term assumes about 1 ns of
+tree that launch and capture do not share (estimate).
+
+====================================  ============  ============
+hold at a macro input                 slow          fast
+====================================  ============  ============
+``A_DIN`` hold requirement            1.05 ns       0.41 ns
+hold uncertainty                      0.05 ns       0.05 ns
+OCV on the unshared clock path        0.05 ns       0.03 ns
+SRAM clock lead                       -0.45 ns      about -0.2 ns
+data path needed                      0.70 ns       0.29 ns
+``sg13g2_sdfrbpq_1`` clock to Q       0.27 ns       0.12 ns
+one ``sg13g2_dlygate4sd3_1``          0.54 ns       0.24 ns
+available, 5% early derate            0.77 ns       0.34 ns
+====================================  ============  ============
+
+On the read side the slow clock-to-output of at most 5.29 ns, derated by 5%,
+leaves 7.299 - 0.219 - 5.55 = 1.53 ns for the route to the capture register and
+its setup, and the lead raises that to 1.98 ns or more.
+
+Hold buffers must stay under 10% of standard-cell area, 62,000 um2 of the
+estimated 620,000. A macro has 2w + 23 timed inputs for a word of w bits
+(``A_DIN``, ``A_BIST_DIN``, both addresses, both sets of enables and
+``A_BIST_EN``), since the byte masks and ``A_DLY`` are tied. The 13 macros have
+8 x 151 + 4 x 119 + 87 = 1,771. One ``sg13g2_dlygate4sd3_1`` (16.33 um2) a pin
+is 28,920 um2, 4.7% of cell area, and leaves 33,000 um2 for register-to-register
+and shift hold at the fast corner. The ``A_BIST_DIN`` pins hang on two pattern
+nets a collar, so their delay can be shared and the figure is an upper bound.
+Two cells a pin would take 57,840 um2 (9.3%).
+
+Test
+----
+
+The design is full scan with ``sg13g2_sdfrbpq_1`` flops (An Introduction to
+Mixed-Signal IC Test and Measurement, chapter 16, sections 16.3.1 and 16.3.3).
+Eight chains are stitched by location after global placement, and their lengths
+are within 1% of each other. A ``sg13g2_dllrq_1`` lockup latch sits wherever a
+chain passes between the core and fabric trees. TAP flops and synchronizer
+first stages stay off the chains, and no chain ends on a synchronizer's first
+stage. Control state has synchronous resets, so the chains control it like any
+other state (chapter 16, section 16.5.2).
+
+Shift and capture run at 25 MHz on ``test_clk`` through both trees while the TAP
+holds CHAIN (chapter 16, section 16.3.2). The chains run from ``scan_in`` to
+``scan_out``, and the scan ports are tied in RTL until the flow stitches them.
+The chain order and the TAP instruction table are hand-off views (see the
+integration chapter).
+
+Verification and sign-off
+-------------------------
+
+The specification and a bit-exact reference model (``model/``, in
+SystemVerilog and Tcl) come before the RTL, and the model and the RTL take their
+tables from one generated package.
+
+The self-checking testbench (``tb/``) is written from the interface and
+reconstruction chapters by someone other than the RTL's author. Its runs are
+listed in the test plan chapter. The workload run prints
+``FIGURE bidir_mb_cycles N``, the largest interval in core cycles between the
+completions of consecutive bidirectional macroblocks over at least 24 after the
+first 2, with inputs never stalled and writes never back-pressured, and
+``FIGURE lanes N``. Its activity gives the power for the IR-drop analysis.
+
+Sign-off is ``signoff run signoff/rodna_dcd.toml`` with the four modes above,
+and its targets are the specification's limits in
+``signoff/rodna_dcd.limits.toml``. The project's own scripts cover what the
+command does not measure, and each miss stands in ``signoff/pending`` with its
+figure until a full run passes.

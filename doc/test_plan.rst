@@ -1,0 +1,153 @@
+Test plan
+=========
+
+The top-level testbench (``tb/rodna_dcd_tb.sv``) is self-checking and is run
+once for each ``+test=`` name below. It compares every word written to memory
+with the reference model's frame buffers, and checks the port and register
+behaviour given in the interface chapter. Stimulus comes from the cases in
+``tests/cases/``, which the model's generator writes. Every run ends with the
+block idle and fails on a watchdog, an unknown value on a checked output, or any
+mismatch.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 38 16
+
+   * - run
+     - drives
+     - checks
+     - review
+   * - ``workload``
+     - a sustained stream of bidirectional macroblocks, inputs never stalled,
+       writes never back-pressured
+     - every written word, ``FIGURE bidir_mb_cycles`` against 5,760 /
+       ``LANES``, activity for power
+     - O1, O3
+   * - ``mixed``
+     - frame pictures of every coding and motion type, intra and skipped
+       macroblocks, partial coded block patterns, vectors beyond every edge,
+       pictures back to back in different buffers
+     - every written word and its order
+     - O2, O3, O5, S1, S5
+   * - ``fields``
+     - field pictures, field-organized blocks in frame pictures, 16x8 and dual
+       prime, P frames whose second field predicts from the first
+     - every written word, the fetch waiting for the first field
+     - O2, S1, S2
+   * - ``stalls``
+     - the mixed stream with random gaps on ``ed_valid`` and
+       ``mr_rsp_valid``, random ``mr_req_ready`` and ``mw_ready``, and a
+       spread of read latency
+     - every written word, valid and payload held until each transfer
+     - O4
+   * - ``malformed``
+     - each malformed case of the interface chapter
+     - the stated outcome of each, ``ERROR_COUNT``
+     -
+   * - ``ahb``
+     - every register, word, byte and halfword transfers, unmapped addresses,
+       idle and busy transfers, back-to-back write and read, decoding with
+       ``enable`` turned off for a while, a core reset
+     - read values, OKAY and two-cycle ERROR responses, no wait states, write
+       and status latency to and from the core, status during the core reset
+     - L3, S5
+   * - ``passthru``
+     - patterns on ``de_in``, fabric and core resets during them
+     - ``de_out`` equals ``de_in`` two ``clk_fab`` edges earlier on every edge
+     - L5
+   * - ``tap``
+     - ``trst_n`` (also in the middle of a shift), Test-Logic-Reset from
+       ``tms``, every IR code, CHAIN followed by resets of both domains
+     - IR capture 0001, BYPASS for unlisted codes, DR lengths and captured
+       values, ``tdo`` timing, the pass-through on ``test_clk`` under CHAIN,
+       decoding afterwards
+     -
+   * - ``bist``
+     - BIST_START in the middle of decoding, BIST_STATUS reads over the TAP and
+       AHB-Lite, a second BIST_START while running, core reset afterwards
+     - input and requests stop, outstanding answers taken, ``running`` and
+       ``done``, no fail bit, decoding resumes with the restored configuration
+     - L2, L4
+   * - ``reset_core``
+     - core resets of the minimum length and longer in mid traffic, with reads
+       outstanding, AHB accesses during them
+     - ready and valid outputs low in reset, status reset values,
+       configuration refresh, discard until the next picture header, an access
+       in the first cycle after release
+     - L1, L4, S6
+   * - ``reset_fab``
+     - fabric resets of the minimum length in mid traffic and during a refresh,
+       an AHB write in the first cycle after release
+     - that write takes effect, register reset values, nothing sent to the
+       core, decoding and pass-through undisturbed
+     - L3, L5, S3
+   * - ``reset_all``
+     - core, fabric and TAP resets at minimum length in each order and
+       together, from random clock phases, during a crossing register write
+     - the refresh after both releases, decoding resumes, BYPASS after
+       ``trst_n``
+     - S3
+   * - ``xcheck``
+     - reset, then the start of decoding
+     - no control output unknown (used by the four-state check)
+     -
+
+Project scripts and flow runs
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - check
+     - what it does
+     - review
+     - status
+   * - schedule model
+     - cycle-level array schedule at 11, 12 and 16 lanes
+       (``model/rodna_schedule.tcl``)
+     - O1
+     - written
+   * - four-state check
+     - Icarus run of ``test=xcheck``, no control output unknown after reset
+     -
+     - not yet
+   * - ``scan_shift``
+     - shifts patterns through every chain of the final netlist
+     -
+     - not yet
+   * - BIST on the final netlist
+     - TAP-started BIST of all 13 macros, and a run with a faulty macro model
+       that BIST must report
+     - L2
+     - not yet
+   * - ``chain_check``
+     - eight chains within 1% in length, lockup latches at domain changes, no
+       TAP flop or synchronizer first stage on a chain
+     -
+     - not yet
+   * - ``hold_area``
+     - hold-buffer area against 10% of cell area
+     - B2
+     - not yet
+   * - ``ir_bist``
+     - static IR drop with the activity of a BIST run
+     - B1
+     - not yet
+   * - floorplan check
+     - holds the placed design and the flow settings to the floorplan and scan
+       targets (utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers)
+     -
+     - not yet
+   * - ``flow:place``
+     - placed timing and cell count
+     - B3
+     - not yet
+   * - ``flow:signoff``
+     - the full sign-off run, every mode at both corners
+     - B2, B4, S4
+     - not yet
