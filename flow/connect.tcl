@@ -1,0 +1,2 @@
+# supplies of the cells that repair and scan added
+global_connect
