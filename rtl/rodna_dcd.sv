@@ -138,48 +138,52 @@ module rodna_dcd
   logic [12:0][63:0] mem_dout;
 
   // front end: intake, queue, header store, sequencer, window fetch and cache
-  logic [7:0] intake_queue_tail;
-  logic intake_queue_space;
-  logic intake_queue_wr_en;
-  logic [1:0] intake_queue_wr_row;
-  logic [7:0] intake_queue_wr_addr;
-  logic [47:0] intake_queue_wr_data;
-  logic intake_queue_push;
-  logic [2:0] queue_release_count;
+  logic queue_space;
+  logic queue_wr_ready;
+  logic [3:0] queue_wr_en;
+  logic [3:0] queue_wr_zero;
+  logic [47:0] queue_wr_data;
+  logic queue_push;
   logic queue_release;
+  logic [2:0] queue_release_count;
 
   logic [4:0] header_alloc_slot;
   logic header_space;
+  logic [5:0] header_occupied;
   logic header_wr_en;
   logic [7:0] header_wr_addr;
   logic [31:0] header_wr_data;
   logic header_commit;
   logic header_release;
-  logic [4:0] header_committed;
-  logic header_rd_en;
-  logic [7:0] header_rd_addr;
+  logic fetch_header_wr_en;
+  logic fetch_header_wr_grant;
+  logic [7:0] fetch_header_wr_addr;
+  logic [31:0] fetch_header_wr_data;
+  logic fetch_header_rd_en;
+  logic fetch_header_rd_grant;
+  logic [7:0] fetch_header_rd_addr;
+  logic sequencer_header_rd_en;
+  logic sequencer_header_rd_grant;
+  logic [7:0] sequencer_header_rd_addr;
   logic [31:0] header_rd_data;
 
-  logic [3:0] picture_valid;
-  logic [3:0][47:0] picture_header;
+  logic [3:0][24:0] picture_header;
   logic [3:0][2:0][28:0] picture_base;
-  logic picture_release;
-  logic [1:0] picture_release_index;
+  logic [3:0] picture_blocked;
+  logic picture_mb_written;
+  logic [1:0] picture_written_index;
 
   logic fetch_valid;
   logic fetch_ready;
   logic [4:0] fetch_header_slot;
-  logic [1:0] fetch_picture;
-  logic [1:0] fetch_halves;
+  logic [31:0] fetch_word;
   logic [1:0][3:0] fetch_cache_slot;
-  logic place_valid;
-  logic [5:0][1:0][15:0] place_block;
   logic fill_done_valid;
   logic fill_done_half;
   logic [3:0] fill_done_slot;
   logic fill_push_valid;
   logic fill_push_ready;
-  logic [15:0] fill_push;
+  logic [16:0] fill_push;
   logic outstanding_reads;
 
   rodna_intake u_intake (
@@ -194,24 +198,24 @@ module rodna_dcd
     .ed_kind (ed_kind),
     .ed_data (ed_data),
     .ed_last (ed_last),
-    .queue_tail (intake_queue_tail),
-    .queue_space (intake_queue_space),
-    .queue_wr_en (intake_queue_wr_en),
-    .queue_wr_row (intake_queue_wr_row),
-    .queue_wr_addr (intake_queue_wr_addr),
-    .queue_wr_data (intake_queue_wr_data),
-    .queue_push (intake_queue_push),
+    .queue_space (queue_space),
+    .queue_wr_ready (queue_wr_ready),
+    .queue_wr_en (queue_wr_en),
+    .queue_wr_zero (queue_wr_zero),
+    .queue_wr_data (queue_wr_data),
+    .queue_push (queue_push),
     .header_slot (header_alloc_slot),
     .header_space (header_space),
+    .header_occupied (header_occupied),
     .header_wr_en (header_wr_en),
     .header_wr_addr (header_wr_addr),
     .header_wr_data (header_wr_data),
     .header_commit (header_commit),
-    .picture_valid (picture_valid),
     .picture_header (picture_header),
     .picture_base (picture_base),
-    .picture_release (picture_release),
-    .picture_release_index (picture_release_index),
+    .picture_blocked (picture_blocked),
+    .picture_mb_written (picture_mb_written),
+    .picture_written_index (picture_written_index),
     .error_count (status_error_count),
     .buffer_busy (status_buffer_busy)
   );
@@ -219,13 +223,12 @@ module rodna_dcd
   rodna_coef_queue u_coef_queue (
     .clk (core_clk),
     .rst_n (core_rst_n),
-    .tail (intake_queue_tail),
-    .space (intake_queue_space),
-    .wr_en (intake_queue_wr_en),
-    .wr_row (intake_queue_wr_row),
-    .wr_addr (intake_queue_wr_addr),
-    .wr_data (intake_queue_wr_data),
-    .push (intake_queue_push),
+    .space (queue_space),
+    .wr_ready (queue_wr_ready),
+    .wr_en (queue_wr_en),
+    .wr_zero (queue_wr_zero),
+    .wr_data (queue_wr_data),
+    .push (queue_push),
     .release_valid (queue_release),
     .release_count (queue_release_count),
     .rd_en (queue_rd_en),
@@ -244,14 +247,22 @@ module rodna_dcd
     .rst_n (core_rst_n),
     .alloc_slot (header_alloc_slot),
     .space (header_space),
+    .occupied (header_occupied),
     .wr_en (header_wr_en),
     .wr_addr (header_wr_addr),
     .wr_data (header_wr_data),
     .commit (header_commit),
-    .committed (header_committed),
     .release_slot (header_release),
-    .rd_en (header_rd_en),
-    .rd_addr (header_rd_addr),
+    .fetch_wr_en (fetch_header_wr_en),
+    .fetch_wr_grant (fetch_header_wr_grant),
+    .fetch_wr_addr (fetch_header_wr_addr),
+    .fetch_wr_data (fetch_header_wr_data),
+    .fetch_rd_en (fetch_header_rd_en),
+    .fetch_rd_grant (fetch_header_rd_grant),
+    .fetch_rd_addr (fetch_header_rd_addr),
+    .seq_rd_en (sequencer_header_rd_en),
+    .seq_rd_grant (sequencer_header_rd_grant),
+    .seq_rd_addr (sequencer_header_rd_addr),
     .rd_data (header_rd_data),
     .mem_men (mem_men[10]),
     .mem_wen (mem_wen[10]),
@@ -264,26 +275,24 @@ module rodna_dcd
   rodna_sequencer u_sequencer (
     .clk (core_clk),
     .rst_n (core_rst_n),
-    .header_committed (header_committed),
-    .header_rd_en (header_rd_en),
-    .header_rd_addr (header_rd_addr),
+    .header_commit (header_commit),
+    .header_rd_en (sequencer_header_rd_en),
+    .header_rd_grant (sequencer_header_rd_grant),
+    .header_rd_addr (sequencer_header_rd_addr),
     .header_rd_data (header_rd_data),
     .header_release (header_release),
-    .picture_valid (picture_valid),
     .picture_header (picture_header),
     .picture_base (picture_base),
-    .picture_release (picture_release),
-    .picture_release_index (picture_release_index),
+    .picture_blocked (picture_blocked),
+    .picture_mb_written (picture_mb_written),
+    .picture_written_index (picture_written_index),
     .queue_release (queue_release),
     .queue_release_count (queue_release_count),
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
     .fetch_header_slot (fetch_header_slot),
-    .fetch_picture (fetch_picture),
-    .fetch_halves (fetch_halves),
+    .fetch_word (fetch_word),
     .fetch_cache_slot (fetch_cache_slot),
-    .place_valid (place_valid),
-    .place_block (place_block),
     .fill_done_valid (fill_done_valid),
     .fill_done_half (fill_done_half),
     .fill_done_slot (fill_done_slot),
@@ -308,13 +317,18 @@ module rodna_dcd
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
     .fetch_header_slot (fetch_header_slot),
-    .fetch_picture (fetch_picture),
-    .fetch_halves (fetch_halves),
+    .fetch_word (fetch_word),
     .fetch_cache_slot (fetch_cache_slot),
     .picture_header (picture_header),
     .picture_base (picture_base),
-    .place_valid (place_valid),
-    .place_block (place_block),
+    .header_rd_en (fetch_header_rd_en),
+    .header_rd_grant (fetch_header_rd_grant),
+    .header_rd_addr (fetch_header_rd_addr),
+    .header_rd_data (header_rd_data),
+    .header_wr_en (fetch_header_wr_en),
+    .header_wr_grant (fetch_header_wr_grant),
+    .header_wr_addr (fetch_header_wr_addr),
+    .header_wr_data (fetch_header_wr_data),
     .fill_push_valid (fill_push_valid),
     .fill_push_ready (fill_push_ready),
     .fill_push (fill_push),
@@ -443,7 +457,6 @@ module rodna_dcd
 
   // test access port
   logic bist_start_tck;
-  bist_status_t bist_status_tck;
 
   rodna_tap u_tap (
     .tck (tck),
@@ -458,5 +471,603 @@ module rodna_dcd
 
   // memory BIST, collars and the 13 macros
   // (macro order: wc_y0_f, wc_y1_f, wc_c_f, wc_y0_b, wc_y1_b, wc_c_b, cq_0, cq_1, cq_2, cq_3, hv, os_0, os_1)
+  logic [3:0] bist_group_select;
+  logic bist_clear;
+  logic bist_enable;
+  logic bist_mem_enable;
+  logic bist_write_enable;
+  logic bist_read_enable;
+  logic [7:0] bist_address;
+  logic bist_pattern_even;
+  logic bist_pattern_odd;
+  logic [12:0] bist_macro_fail;
+  logic [12:0] collar_clk;
+  logic [12:0] collar_en;
+  logic [12:0] collar_men;
+  logic [12:0] collar_wen;
+  logic [12:0] collar_ren;
+  logic [12:0][7:0] collar_addr;
+  logic [12:0][63:0] collar_din;
+
+  rodna_mbist u_mbist (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .bist_start (bist_start_tck),
+    .quiesce (bist_quiesce),
+    .core_quiet (core_quiet),
+    .active (bist_active),
+    .status (bist_status),
+    .group_select (bist_group_select),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .macro_fail (bist_macro_fail)
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) wc_y0_f_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[0]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[0]),
+    .bist_en (collar_en[0]),
+    .bist_men (collar_men[0]),
+    .bist_wen (collar_wen[0]),
+    .bist_ren (collar_ren[0]),
+    .bist_addr (collar_addr[0]),
+    .bist_din (collar_din[0]),
+    .dout (mem_dout[0]),
+    .fail (bist_macro_fail[0])
+  );
+
+  rodna_sram_256x64 wc_y0_f (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[0]),
+    .wen (mem_wen[0]),
+    .ren (mem_ren[0]),
+    .addr (mem_addr[0]),
+    .din (mem_din[0]),
+    .dout (mem_dout[0]),
+    .bist_clk (collar_clk[0]),
+    .bist_en (collar_en[0]),
+    .bist_men (collar_men[0]),
+    .bist_wen (collar_wen[0]),
+    .bist_ren (collar_ren[0]),
+    .bist_addr (collar_addr[0]),
+    .bist_din (collar_din[0])
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) wc_y1_f_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[0]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[1]),
+    .bist_en (collar_en[1]),
+    .bist_men (collar_men[1]),
+    .bist_wen (collar_wen[1]),
+    .bist_ren (collar_ren[1]),
+    .bist_addr (collar_addr[1]),
+    .bist_din (collar_din[1]),
+    .dout (mem_dout[1]),
+    .fail (bist_macro_fail[1])
+  );
+
+  rodna_sram_256x64 wc_y1_f (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[1]),
+    .wen (mem_wen[1]),
+    .ren (mem_ren[1]),
+    .addr (mem_addr[1]),
+    .din (mem_din[1]),
+    .dout (mem_dout[1]),
+    .bist_clk (collar_clk[1]),
+    .bist_en (collar_en[1]),
+    .bist_men (collar_men[1]),
+    .bist_wen (collar_wen[1]),
+    .bist_ren (collar_ren[1]),
+    .bist_addr (collar_addr[1]),
+    .bist_din (collar_din[1])
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) wc_c_f_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[0]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[2]),
+    .bist_en (collar_en[2]),
+    .bist_men (collar_men[2]),
+    .bist_wen (collar_wen[2]),
+    .bist_ren (collar_ren[2]),
+    .bist_addr (collar_addr[2]),
+    .bist_din (collar_din[2]),
+    .dout (mem_dout[2]),
+    .fail (bist_macro_fail[2])
+  );
+
+  rodna_sram_256x64 wc_c_f (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[2]),
+    .wen (mem_wen[2]),
+    .ren (mem_ren[2]),
+    .addr (mem_addr[2]),
+    .din (mem_din[2]),
+    .dout (mem_dout[2]),
+    .bist_clk (collar_clk[2]),
+    .bist_en (collar_en[2]),
+    .bist_men (collar_men[2]),
+    .bist_wen (collar_wen[2]),
+    .bist_ren (collar_ren[2]),
+    .bist_addr (collar_addr[2]),
+    .bist_din (collar_din[2])
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) wc_y0_b_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[1]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[3]),
+    .bist_en (collar_en[3]),
+    .bist_men (collar_men[3]),
+    .bist_wen (collar_wen[3]),
+    .bist_ren (collar_ren[3]),
+    .bist_addr (collar_addr[3]),
+    .bist_din (collar_din[3]),
+    .dout (mem_dout[3]),
+    .fail (bist_macro_fail[3])
+  );
+
+  rodna_sram_256x64 wc_y0_b (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[3]),
+    .wen (mem_wen[3]),
+    .ren (mem_ren[3]),
+    .addr (mem_addr[3]),
+    .din (mem_din[3]),
+    .dout (mem_dout[3]),
+    .bist_clk (collar_clk[3]),
+    .bist_en (collar_en[3]),
+    .bist_men (collar_men[3]),
+    .bist_wen (collar_wen[3]),
+    .bist_ren (collar_ren[3]),
+    .bist_addr (collar_addr[3]),
+    .bist_din (collar_din[3])
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) wc_y1_b_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[1]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[4]),
+    .bist_en (collar_en[4]),
+    .bist_men (collar_men[4]),
+    .bist_wen (collar_wen[4]),
+    .bist_ren (collar_ren[4]),
+    .bist_addr (collar_addr[4]),
+    .bist_din (collar_din[4]),
+    .dout (mem_dout[4]),
+    .fail (bist_macro_fail[4])
+  );
+
+  rodna_sram_256x64 wc_y1_b (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[4]),
+    .wen (mem_wen[4]),
+    .ren (mem_ren[4]),
+    .addr (mem_addr[4]),
+    .din (mem_din[4]),
+    .dout (mem_dout[4]),
+    .bist_clk (collar_clk[4]),
+    .bist_en (collar_en[4]),
+    .bist_men (collar_men[4]),
+    .bist_wen (collar_wen[4]),
+    .bist_ren (collar_ren[4]),
+    .bist_addr (collar_addr[4]),
+    .bist_din (collar_din[4])
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) wc_c_b_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[1]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[5]),
+    .bist_en (collar_en[5]),
+    .bist_men (collar_men[5]),
+    .bist_wen (collar_wen[5]),
+    .bist_ren (collar_ren[5]),
+    .bist_addr (collar_addr[5]),
+    .bist_din (collar_din[5]),
+    .dout (mem_dout[5]),
+    .fail (bist_macro_fail[5])
+  );
+
+  rodna_sram_256x64 wc_c_b (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[5]),
+    .wen (mem_wen[5]),
+    .ren (mem_ren[5]),
+    .addr (mem_addr[5]),
+    .din (mem_din[5]),
+    .dout (mem_dout[5]),
+    .bist_clk (collar_clk[5]),
+    .bist_en (collar_en[5]),
+    .bist_men (collar_men[5]),
+    .bist_wen (collar_wen[5]),
+    .bist_ren (collar_ren[5]),
+    .bist_addr (collar_addr[5]),
+    .bist_din (collar_din[5])
+  );
+
+  rodna_bist_collar #(.WIDTH (48)) cq_0_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[2]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[6]),
+    .bist_en (collar_en[6]),
+    .bist_men (collar_men[6]),
+    .bist_wen (collar_wen[6]),
+    .bist_ren (collar_ren[6]),
+    .bist_addr (collar_addr[6]),
+    .bist_din (collar_din[6][47:0]),
+    .dout (mem_dout[6][47:0]),
+    .fail (bist_macro_fail[6])
+  );
+
+  rodna_sram_256x48 cq_0 (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[6]),
+    .wen (mem_wen[6]),
+    .ren (mem_ren[6]),
+    .addr (mem_addr[6]),
+    .din (mem_din[6][47:0]),
+    .dout (mem_dout[6][47:0]),
+    .bist_clk (collar_clk[6]),
+    .bist_en (collar_en[6]),
+    .bist_men (collar_men[6]),
+    .bist_wen (collar_wen[6]),
+    .bist_ren (collar_ren[6]),
+    .bist_addr (collar_addr[6]),
+    .bist_din (collar_din[6][47:0])
+  );
+
+  assign mem_dout[6][63:48] = '0;
+  assign collar_din[6][63:48] = '0;
+
+  rodna_bist_collar #(.WIDTH (48)) cq_1_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[2]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[7]),
+    .bist_en (collar_en[7]),
+    .bist_men (collar_men[7]),
+    .bist_wen (collar_wen[7]),
+    .bist_ren (collar_ren[7]),
+    .bist_addr (collar_addr[7]),
+    .bist_din (collar_din[7][47:0]),
+    .dout (mem_dout[7][47:0]),
+    .fail (bist_macro_fail[7])
+  );
+
+  rodna_sram_256x48 cq_1 (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[7]),
+    .wen (mem_wen[7]),
+    .ren (mem_ren[7]),
+    .addr (mem_addr[7]),
+    .din (mem_din[7][47:0]),
+    .dout (mem_dout[7][47:0]),
+    .bist_clk (collar_clk[7]),
+    .bist_en (collar_en[7]),
+    .bist_men (collar_men[7]),
+    .bist_wen (collar_wen[7]),
+    .bist_ren (collar_ren[7]),
+    .bist_addr (collar_addr[7]),
+    .bist_din (collar_din[7][47:0])
+  );
+
+  assign mem_dout[7][63:48] = '0;
+  assign collar_din[7][63:48] = '0;
+
+  rodna_bist_collar #(.WIDTH (48)) cq_2_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[2]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[8]),
+    .bist_en (collar_en[8]),
+    .bist_men (collar_men[8]),
+    .bist_wen (collar_wen[8]),
+    .bist_ren (collar_ren[8]),
+    .bist_addr (collar_addr[8]),
+    .bist_din (collar_din[8][47:0]),
+    .dout (mem_dout[8][47:0]),
+    .fail (bist_macro_fail[8])
+  );
+
+  rodna_sram_256x48 cq_2 (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[8]),
+    .wen (mem_wen[8]),
+    .ren (mem_ren[8]),
+    .addr (mem_addr[8]),
+    .din (mem_din[8][47:0]),
+    .dout (mem_dout[8][47:0]),
+    .bist_clk (collar_clk[8]),
+    .bist_en (collar_en[8]),
+    .bist_men (collar_men[8]),
+    .bist_wen (collar_wen[8]),
+    .bist_ren (collar_ren[8]),
+    .bist_addr (collar_addr[8]),
+    .bist_din (collar_din[8][47:0])
+  );
+
+  assign mem_dout[8][63:48] = '0;
+  assign collar_din[8][63:48] = '0;
+
+  rodna_bist_collar #(.WIDTH (48)) cq_3_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[2]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[9]),
+    .bist_en (collar_en[9]),
+    .bist_men (collar_men[9]),
+    .bist_wen (collar_wen[9]),
+    .bist_ren (collar_ren[9]),
+    .bist_addr (collar_addr[9]),
+    .bist_din (collar_din[9][47:0]),
+    .dout (mem_dout[9][47:0]),
+    .fail (bist_macro_fail[9])
+  );
+
+  rodna_sram_256x48 cq_3 (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[9]),
+    .wen (mem_wen[9]),
+    .ren (mem_ren[9]),
+    .addr (mem_addr[9]),
+    .din (mem_din[9][47:0]),
+    .dout (mem_dout[9][47:0]),
+    .bist_clk (collar_clk[9]),
+    .bist_en (collar_en[9]),
+    .bist_men (collar_men[9]),
+    .bist_wen (collar_wen[9]),
+    .bist_ren (collar_ren[9]),
+    .bist_addr (collar_addr[9]),
+    .bist_din (collar_din[9][47:0])
+  );
+
+  assign mem_dout[9][63:48] = '0;
+  assign collar_din[9][63:48] = '0;
+
+  rodna_bist_collar #(.WIDTH (32)) hv_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[3]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[10]),
+    .bist_en (collar_en[10]),
+    .bist_men (collar_men[10]),
+    .bist_wen (collar_wen[10]),
+    .bist_ren (collar_ren[10]),
+    .bist_addr (collar_addr[10]),
+    .bist_din (collar_din[10][31:0]),
+    .dout (mem_dout[10][31:0]),
+    .fail (bist_macro_fail[10])
+  );
+
+  rodna_sram_256x32 hv (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[10]),
+    .wen (mem_wen[10]),
+    .ren (mem_ren[10]),
+    .addr (mem_addr[10]),
+    .din (mem_din[10][31:0]),
+    .dout (mem_dout[10][31:0]),
+    .bist_clk (collar_clk[10]),
+    .bist_en (collar_en[10]),
+    .bist_men (collar_men[10]),
+    .bist_wen (collar_wen[10]),
+    .bist_ren (collar_ren[10]),
+    .bist_addr (collar_addr[10]),
+    .bist_din (collar_din[10][31:0])
+  );
+
+  assign mem_dout[10][63:32] = '0;
+  assign collar_din[10][63:32] = '0;
+
+  rodna_bist_collar #(.WIDTH (64)) os_0_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[3]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[11]),
+    .bist_en (collar_en[11]),
+    .bist_men (collar_men[11]),
+    .bist_wen (collar_wen[11]),
+    .bist_ren (collar_ren[11]),
+    .bist_addr (collar_addr[11]),
+    .bist_din (collar_din[11]),
+    .dout (mem_dout[11]),
+    .fail (bist_macro_fail[11])
+  );
+
+  rodna_sram_256x64 os_0 (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[11]),
+    .wen (mem_wen[11]),
+    .ren (mem_ren[11]),
+    .addr (mem_addr[11]),
+    .din (mem_din[11]),
+    .dout (mem_dout[11]),
+    .bist_clk (collar_clk[11]),
+    .bist_en (collar_en[11]),
+    .bist_men (collar_men[11]),
+    .bist_wen (collar_wen[11]),
+    .bist_ren (collar_ren[11]),
+    .bist_addr (collar_addr[11]),
+    .bist_din (collar_din[11])
+  );
+
+  rodna_bist_collar #(.WIDTH (64)) os_1_collar (
+    .clk (core_clk),
+    .rst_n (core_rst_n),
+    .scan_en (scan_en),
+    .select (bist_group_select[3]),
+    .clear (bist_clear),
+    .bist_enable (bist_enable),
+    .mem_enable (bist_mem_enable),
+    .write_enable (bist_write_enable),
+    .read_enable (bist_read_enable),
+    .address (bist_address),
+    .pattern_even (bist_pattern_even),
+    .pattern_odd (bist_pattern_odd),
+    .bist_clk (collar_clk[12]),
+    .bist_en (collar_en[12]),
+    .bist_men (collar_men[12]),
+    .bist_wen (collar_wen[12]),
+    .bist_ren (collar_ren[12]),
+    .bist_addr (collar_addr[12]),
+    .bist_din (collar_din[12]),
+    .dout (mem_dout[12]),
+    .fail (bist_macro_fail[12])
+  );
+
+  rodna_sram_256x64 os_1 (
+    .clk (core_clk),
+    .func_block (bist_active),
+    .men (mem_men[12]),
+    .wen (mem_wen[12]),
+    .ren (mem_ren[12]),
+    .addr (mem_addr[12]),
+    .din (mem_din[12]),
+    .dout (mem_dout[12]),
+    .bist_clk (collar_clk[12]),
+    .bist_en (collar_en[12]),
+    .bist_men (collar_men[12]),
+    .bist_wen (collar_wen[12]),
+    .bist_ren (collar_ren[12]),
+    .bist_addr (collar_addr[12]),
+    .bist_din (collar_din[12])
+  );
 
 endmodule
