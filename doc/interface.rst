@@ -407,6 +407,9 @@ Each case below adds one to ``ERROR_COUNT``.
      - the macroblock is discarded with its vectors and blocks
    * - a beat of a kind that is not expected next
      - the beat is discarded
+   * - a macroblock header, vector or coefficient beat after the macroblock in
+       the last column of the last row
+     - the beat is discarded, since the picture ends with that macroblock
    * - ``ed_last`` before beat 15
      - the block ends there and its missing corner rows are zero
    * - no ``ed_last`` on beat 15

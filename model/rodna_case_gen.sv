@@ -564,6 +564,9 @@ module rodna_case_gen;
     builder.random_macroblock(0, 0);
     builder.random_macroblock(1, 1);
 
+    // the stream stops only after the last macroblock, which leaves every buffer idle
+    builder.random_macroblock(3, 1);
+
     builder.write_files({output_folder, "/malformed"});
   endfunction
 

@@ -55,7 +55,8 @@ package rodna_model_pkg;
     IDLE,
     VECTORS,
     BLOCKS,
-    DISCARD
+    DISCARD,
+    CLOSED
   } intake_state_t;
 
   function automatic int sign_extend(logic [47:0] data, int low, int width);
@@ -614,6 +615,18 @@ package rodna_model_pkg;
       advance();
     endfunction
 
+    // the macroblock in the last column of the last row ends the picture
+    function void end_macroblock();
+      int rows;
+      finish_macroblock();
+      rows = (picture.structure == 3) ? picture.height : picture.height / 2;
+      if (macroblock.x == picture.width - 1 && macroblock.y == rows - 1) begin
+        state = CLOSED;
+      end else begin
+        state = IDLE;
+      end
+    endfunction
+
     // move to the next expected beat, finishing the macroblock after its last
     function void advance();
       if (vectors_taken < vectors_expected) begin
@@ -621,8 +634,7 @@ package rodna_model_pkg;
       end else if (block_index < blocks.size()) begin
         state = BLOCKS;
       end else begin
-        finish_macroblock();
-        state = IDLE;
+        end_macroblock();
       end
     endfunction
 
@@ -630,8 +642,15 @@ package rodna_model_pkg;
     function void close_open_macroblock();
       if (state == VECTORS || state == BLOCKS) begin
         count_error();
-        finish_macroblock();
-        state = IDLE;
+        end_macroblock();
+      end
+    endfunction
+
+    function void next_macroblock(logic [47:0] data);
+      if (state == CLOSED) begin
+        count_error();
+      end else begin
+        take_macroblock(data);
       end
     endfunction
 
@@ -665,7 +684,7 @@ package rodna_model_pkg;
       case (state)
         SEEK_PICTURE: begin
         end
-        NO_PICTURE: begin
+        NO_PICTURE, CLOSED: begin
           count_error();
         end
         DISCARD: begin
@@ -683,7 +702,7 @@ package rodna_model_pkg;
         VECTORS: begin
           if (kind == KIND_MB) begin
             close_open_macroblock();
-            take_macroblock(data);
+            next_macroblock(data);
           end else if (kind == KIND_VECTOR) begin
             macroblock.vectors[vectors_taken].horizontal = sign_extend(data, 0, 13);
             macroblock.vectors[vectors_taken].vertical = sign_extend(data, 13, 13);
@@ -697,7 +716,7 @@ package rodna_model_pkg;
         BLOCKS: begin
           if (kind == KIND_MB) begin
             close_open_macroblock();
-            take_macroblock(data);
+            next_macroblock(data);
           end else if (kind == KIND_COEF) begin
             take_coefficients(last, data);
           end else begin
