@@ -42,7 +42,10 @@ floorplan-check:
 early:
 	$(FLOW) early
 
-ci: schedule model-check mutants xcheck place floorplan-check early
+CI_STEPS = schedule model-check mutants xcheck place floorplan-check early
+
+ci:
+	tclsh scripts/run_steps.tcl $(CI_STEPS)
 
 clean:
 	rm -rf build/signoff build/schedule
