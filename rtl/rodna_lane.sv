@@ -118,9 +118,16 @@ module rodna_lane #(
     product_first <= operand_first;
   end
 
+  // the preload is presented a cycle ahead of its use, so the adder starts from a register
+  logic [27:0] preload_held;
+
+  always_ff @(posedge lane_clk) begin
+    preload_held <= preload;
+  end
+
   always_ff @(posedge lane_clk) begin
     if (product_first) begin
-      accumulator <= preload + product;
+      accumulator <= preload_held + product;
     end else begin
       accumulator <= accumulator + product;
     end

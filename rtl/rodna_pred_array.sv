@@ -288,8 +288,7 @@ module rodna_pred_array
   logic [1:0] vertical_count;
   wave_t upcoming;
   wave_t next_wave;
-  wave_t address_wave;
-  wave_t bus_wave;
+  logic address_active;
   wave_t lane_wave;
   wave_t done_wave;
   record_t records [RECORDS];
@@ -306,25 +305,52 @@ module rodna_pred_array
   assign candidate_index = issued_index == 5'(PERIOD - 1) ? 5'd0 : issued_index + 5'd1;
   assign candidate_first = issued_index == 5'(PERIOD - 1) ? issued_first + 3'd2 : issued_first;
 
+  // candidate wave lookups
+  // these are registered every cycle but read only in phase 1, well after issued_index changes
+  logic candidate_columns;
+  logic [2:0] candidate_columns_block;
+  logic starts_block;
+  logic start_second;
+  logic upcoming_rows;
+  logic [2:0] upcoming_rows_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_columns <= 1'b0;
+      candidate_columns_block <= '0;
+      starts_block <= 1'b0;
+      start_second <= 1'b0;
+      upcoming_rows <= 1'b0;
+      upcoming_rows_block <= '0;
+    end else begin
+      candidate_columns <= 1'b0;
+      upcoming_rows <= 1'b0;
+      for (int bus = 0; bus < 2; bus++) begin
+        source_t source;
+        source = source_at(candidate_index, bus);
+        if (source.valid && source.pass == PASS_IC) begin
+          candidate_columns <= 1'b1;
+          candidate_columns_block <= candidate_first + 3'(source.block);
+        end
+        if (source.valid && source.pass == PASS_IR) begin
+          upcoming_rows <= 1'b1;
+          upcoming_rows_block <= candidate_first + 3'(source.block);
+        end
+      end
+      starts_block <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (int'(candidate_index) == region_first(s, 0)) begin
+          starts_block <= 1'b1;
+          start_second <= 1'(s);
+        end
+      end
+    end
+  end
+
   // the output rows of an older block must leave before a new block's columns start
   logic [15:0] s_written;
   logic [2:0] s_owner;
   logic s_holds;
-  logic candidate_columns;
-  logic [2:0] candidate_columns_block;
-
-  always_comb begin
-    candidate_columns = 1'b0;
-    candidate_columns_block = '0;
-    for (int bus = 0; bus < 2; bus++) begin
-      source_t source;
-      source = source_at(candidate_index, bus);
-      if (source.valid && source.pass == PASS_IC) begin
-        candidate_columns = 1'b1;
-        candidate_columns_block = candidate_first + 3'(source.block);
-      end
-    end
-  end
 
   assign s_holds = |s_written;
   assign freeze = candidate_columns && s_holds && s_owner != candidate_columns_block;
@@ -335,20 +361,13 @@ module rodna_pred_array
     upcoming.first = candidate_first;
   end
 
-  // job intake at the start wave of each block
-  logic starts_block;
-  logic start_second;
-
-  always_comb begin
-    starts_block = 1'b0;
-    start_second = 1'b0;
-    for (int s = 0; s < 2; s++) begin
-      if (int'(candidate_index) == region_first(s, 0)) begin
-        starts_block = 1'b1;
-        start_second = 1'(s);
-      end
-    end
-  end
+  // job intake at the start wave of each block, written into the records one cycle later
+  logic intake_take;
+  logic intake_valid;
+  logic [2:0] intake_record;
+  logic intake_second;
+  logic [1:0] intake_vbase;
+  block_job_t intake_job;
 
   assign job_ready = phase == 3'd1 && !freeze && starts_block;
 
@@ -358,8 +377,6 @@ module rodna_pred_array
       issued_first <= 3'd6;
       next_wave <= '0;
       vertical_count <= '0;
-      record_valid <= '0;
-      vertical_valid <= '0;
     end else if (phase == 3'd1) begin
       next_wave <= upcoming;
       if (!freeze) begin
@@ -367,18 +384,39 @@ module rodna_pred_array
         issued_first <= candidate_first;
       end
       if (!freeze && starts_block) begin
-        record_valid[candidate_first + 3'(start_second)] <= job_valid;
-        vertical_valid[start_second] <= job_valid;
         vertical_count <= vertical_count == 2'd0 ? 2'd2 : vertical_count - 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd1 && !freeze && starts_block) begin
-      record_vbase[candidate_first + 3'(start_second)] <= vertical_count;
-      record_job[candidate_first + 3'(start_second)] <= job;
-      vertical_job[start_second] <= job;
+    if (!rst_n) begin
+      intake_take <= 1'b0;
+      intake_valid <= 1'b0;
+      intake_record <= '0;
+      intake_second <= 1'b0;
+      intake_vbase <= '0;
+      record_valid <= '0;
+      vertical_valid <= '0;
+    end else begin
+      intake_take <= job_ready;
+      intake_valid <= job_valid;
+      intake_record <= candidate_first + 3'(start_second);
+      intake_second <= start_second;
+      intake_vbase <= vertical_count;
+      if (intake_take) begin
+        record_valid[intake_record] <= intake_valid;
+        vertical_valid[intake_second] <= intake_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    intake_job <= job;
+    if (intake_take) begin
+      record_vbase[intake_record] <= intake_vbase;
+      record_job[intake_record] <= intake_job;
+      vertical_job[intake_second] <= intake_job;
     end
   end
 
@@ -398,16 +436,12 @@ module rodna_pred_array
   // the same wave, at later pipeline steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      address_wave <= '0;
-      bus_wave <= '0;
+      address_active <= 1'b0;
       lane_wave <= '0;
       done_wave <= '0;
     end else begin
       if (phase == 3'd2) begin
-        address_wave <= next_wave;
-      end
-      if (phase == 3'd5) begin
-        bus_wave <= next_wave;
+        address_active <= next_wave.active;
       end
       if (phase == 3'd6) begin
         lane_wave <= next_wave;
@@ -416,26 +450,105 @@ module rodna_pred_array
     end
   end
 
-  // cache reads: row r of the next wave leaves in phase r + 4
+  // table lookups of a wave step are taken from the step before, when that step loads
+  vertical_t next_vertical;
   vertical_t read_vertical;
+  logic [1:0][1:0] bus_pass;
+  logic [1:0][2:0] bus_buffer;
+  // rows 2 and 3 read their own unreset copies
+  logic [1:0][1:0] bus_pass_upper;
+  logic [1:0][2:0] bus_buffer_upper;
+  logic [1:0][3:0] bus_px;
+  logic [1:0] bus_present;
+  logic [3:0] bus_py;
+  logic [1:0][27:0] lane_h0_preload;
+  logic [1:0] lane_wide;
+
+  assign next_vertical = vertical_at(next_wave.index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_vertical <= '0;
+      bus_pass <= '0;
+      bus_buffer <= '0;
+      bus_present <= '0;
+      lane_wide <= '0;
+    end else begin
+      if (phase == 3'd2) begin
+        read_vertical <= next_vertical;
+      end
+      if (phase == 3'd5) begin
+        for (int bus = 0; bus < 2; bus++) begin
+          source_t source;
+          record_t record;
+          logic k;
+          source = source_at(next_wave.index, bus);
+          record = records[next_wave.first + 3'(source.block)];
+          k = source.pass == PASS_H1;
+          bus_pass[bus] <= source.pass;
+          bus_buffer[bus] <= 3'b001 << ((int'(record.vbase) + int'(k)) % 3);
+          bus_present[bus] <= 2'(k) < record.job.predictions;
+        end
+      end
+      if (phase == 3'd6) begin
+        for (int bus = 0; bus < 2; bus++) begin
+          source_t source;
+          record_t record;
+          source = source_at(next_wave.index, bus);
+          record = records[next_wave.first + 3'(source.block)];
+          lane_wide[bus] <= record.job.predictions == 2'd2;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd5) begin
+      bus_py <= next_vertical.k ? vertical_records[next_vertical.s].job.pred_1.phase_y : vertical_records[next_vertical.s].job.pred_0.phase_y;
+      for (int bus = 0; bus < 2; bus++) begin
+        source_t source;
+        record_t record;
+        source = source_at(next_wave.index, bus);
+        record = records[next_wave.first + 3'(source.block)];
+        bus_px[bus] <= source.pass == PASS_H1 ? record.job.pred_1.phase_x : record.job.pred_0.phase_x;
+        bus_pass_upper[bus] <= source.pass;
+        bus_buffer_upper[bus] <= 3'b001 << ((int'(record.vbase) + int'(source.pass == PASS_H1)) % 3);
+      end
+    end
+    if (phase == 3'd6) begin
+      for (int bus = 0; bus < 2; bus++) begin
+        source_t source;
+        record_t record;
+        source = source_at(next_wave.index, bus);
+        record = records[next_wave.first + 3'(source.block)];
+        case (record.job.predictions)
+          2'd1: lane_h0_preload[bus] <= 28'd1024;
+          2'd2: lane_h0_preload[bus] <= 28'd2048;
+          default: lane_h0_preload[bus] <= 28'd0;
+        endcase
+      end
+    end
+  end
+
+  // cache reads: row r of the next wave leaves in phase r + 4
   record_t read_record;
   pred_ref_t read_pred;
   logic read_exists;
   logic [2:0] read_row;
   logic [3:0] read_luma_row;
-  logic [2:0] align_chroma;
-  logic [2:0] align_low_bank;
-  logic [2:0][1:0] align_col_offset;
+  logic [1:0] align_chroma;
+  logic [1:0] align_low_bank;
+  logic [1:0][1:0] align_col_offset;
+  logic [63:0] broadcast_next;
   logic last_read;
   logic slot_free_pending;
   logic slot_free_pending_half;
   logic [3:0] slot_free_pending_slot;
 
   always_comb begin
-    read_vertical = vertical_at(address_wave.index);
     read_record = vertical_records[read_vertical.s];
     read_pred = read_vertical.k ? read_record.job.pred_1 : read_record.job.pred_0;
-    read_exists = address_wave.active && read_vertical.valid && read_record.valid && 2'(read_vertical.k) < read_record.job.predictions;
+    read_exists = address_active && read_vertical.valid && read_record.valid && 2'(read_vertical.k) < read_record.job.predictions;
     read_row = phase + 3'd5;
     read_luma_row = read_pred.row_base + {1'b0, read_row};
     last_read = read_exists && read_row == 3'd7 && int'(read_vertical.m) == REGION - 1 && read_pred.last_use;
@@ -467,9 +580,6 @@ module rodna_pred_array
     align_chroma[1] <= align_chroma[0];
     align_low_bank[1] <= align_low_bank[0];
     align_col_offset[1] <= align_col_offset[0];
-    align_chroma[2] <= align_chroma[1];
-    align_low_bank[2] <= align_low_bank[1];
-    align_col_offset[2] <= align_col_offset[1];
     slot_free_pending_half <= read_vertical.k;
     slot_free_pending_slot <= read_pred.slot;
     slot_free_half <= slot_free_pending_half;
@@ -477,21 +587,57 @@ module rodna_pred_array
   end
 
   // broadcast register: 2:1 luma alignment or the chroma word
-  logic [127:0] luma_row;
+  // each half has its own one-hot source pick {chroma, Y1 high, Y0 high, Y1 low, Y0 low}
+  // only the upper pick is reset, which keeps synthesis from merging the two
+  logic [4:0] pick_lower;
+  logic [4:0] pick_upper;
   logic [7:0][7:0] broadcast;
 
-  assign luma_row = align_low_bank[2] ? {cache_rd_luma[0], cache_rd_luma[1]} : {cache_rd_luma[1], cache_rd_luma[0]};
+  function automatic logic [4:0] word_pick(input logic chroma, input logic low_bank, input logic [1:0] col_offset, input logic upper);
+    logic [2:0] start;
+    logic high_word;
+    logic high_bytes;
+    start = {1'b0, col_offset} + {2'b00, upper};
+    high_word = start >= 3'd2;
+    high_bytes = start[0];
+    if (chroma) begin
+      return 5'b10000;
+    end
+    return 5'b00001 << {high_bytes, high_word ^ low_bank};
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (align_chroma[2]) begin
-      broadcast <= cache_rd_chroma_data;
+    pick_lower <= word_pick(align_chroma[1], align_low_bank[1], align_col_offset[1], 1'b0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_upper <= '0;
     end else begin
-      case (align_col_offset[2])
-        2'd0: broadcast <= luma_row[63:0];
-        2'd1: broadcast <= luma_row[95:32];
-        default: broadcast <= luma_row[127:64];
-      endcase
+      pick_upper <= word_pick(align_chroma[1], align_low_bank[1], align_col_offset[1], 1'b1);
     end
+  end
+
+  always_comb begin
+    logic [3:0][31:0] luma_words;
+    luma_words[0] = cache_rd_luma[0][31:0];
+    luma_words[1] = cache_rd_luma[1][31:0];
+    luma_words[2] = cache_rd_luma[0][63:32];
+    luma_words[3] = cache_rd_luma[1][63:32];
+    broadcast_next[31:0] = pick_lower[4] ? cache_rd_chroma_data[31:0] : '0;
+    broadcast_next[63:32] = pick_upper[4] ? cache_rd_chroma_data[63:32] : '0;
+    for (int w = 0; w < 4; w++) begin
+      if (pick_lower[w]) begin
+        broadcast_next[31:0] = broadcast_next[31:0] | luma_words[w];
+      end
+      if (pick_upper[w]) begin
+        broadcast_next[63:32] = broadcast_next[63:32] | luma_words[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    broadcast <= broadcast_next;
   end
 
   // buffers
@@ -505,24 +651,11 @@ module rodna_pred_array
   logic [LANES-1:0][27:0] result;
 
   // queue read for the inverse rows of the next wave, residual loaded in phase 4
-  logic upcoming_rows;
   record_t rows_record;
   logic residual_coded;
-
-  always_comb begin
-    upcoming_rows = 1'b0;
-    rows_record = '0;
-    for (int bus = 0; bus < 2; bus++) begin
-      source_t source;
-      source = source_at(candidate_index, bus);
-      if (source.valid && source.pass == PASS_IR) begin
-        upcoming_rows = 1'b1;
-        rows_record = records[candidate_first + 3'(source.block)];
-      end
-    end
-  end
-
   logic residual_load;
+
+  assign rows_record = upcoming_rows ? records[upcoming_rows_block] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -552,47 +685,102 @@ module rodna_pred_array
     .clk_gated (residual_clk)
   );
 
+  // the zero of an uncoded block is applied at the row fetch, from two copies of the flag
+  logic residual_coded_copy;
+  logic [1:0] residual_kept;
+
+  always_ff @(posedge clk) begin
+    residual_coded_copy <= residual_coded;
+  end
+
   always_ff @(posedge residual_clk) begin
-    residual <= residual_coded ? queue_rd_data : '0;
+    residual <= queue_rd_data;
+    residual_kept <= {residual_coded_copy, residual_coded};
   end
 
   // bus registers: value t of the wave is loaded in phase t - 2
-  logic [2:0] bus_t;
-  vertical_t bus_vertical;
-  record_t bus_vertical_record;
-  logic [3:0] bus_py;
+  // column groups and coefficient tables each run a separate step counter to keep the
+  // select nets small, and synthesis does not merge separate counters
+  logic [2:0][3:0][7:0] column_pick;
+  logic [1:0][1:0][2:0] bus_t;
+  logic [1:0][3:0][3:0] zbuf_pick;
+  logic [2:0] coef_step;
   logic [3:0][11:0] vertical_coef;
   logic [1:0][3:0][15:0] bus_operand;
   logic [1:0][3:0][11:0] bus_coef;
   logic [1:0][3:0][15:0] bus_operand_next;
   logic [1:0][3:0][11:0] bus_coef_next;
 
-  assign bus_t = phase + 3'd2;
-
-  always_comb begin
-    bus_vertical = vertical_at(bus_wave.index);
-    bus_vertical_record = vertical_records[bus_vertical.s];
-    bus_py = bus_vertical.k ? bus_vertical_record.job.pred_1.phase_y : bus_vertical_record.job.pred_0.phase_y;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int x = 0; x < 3; x++) begin
+        for (int n = 0; n < 4; n++) begin
+          column_pick[x][n] <= 8'b0000_0100;
+        end
+      end
+      bus_t <= {4{3'd2}};
+      for (int bus = 0; bus < 2; bus++) begin
+        for (int n = 0; n < 4; n++) begin
+          zbuf_pick[bus][n] <= 4'b0100;
+        end
+      end
+      coef_step <= 3'd2;
+    end else begin
+      for (int x = 0; x < 3; x++) begin
+        for (int n = 0; n < 4; n++) begin
+          column_pick[x][n] <= {column_pick[x][n][6:0], column_pick[x][n][7]};
+        end
+      end
+      for (int bus = 0; bus < 2; bus++) begin
+        bus_t[bus][0] <= bus_t[bus][0] + 3'd1;
+        bus_t[bus][1] <= bus_t[bus][1] + 3'd1;
+        for (int n = 0; n < 4; n++) begin
+          zbuf_pick[bus][n] <= {zbuf_pick[bus][n][2:0], zbuf_pick[bus][n][3]};
+        end
+      end
+      coef_step <= coef_step + 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      vertical_coef[u] <= folded_coef(bus_py, 2'(u), bus_t);
+      vertical_coef[u] <= folded_coef(bus_py, 2'(u), coef_step);
     end
   end
 
   // inverse-row operands are fetched a cycle ahead and summed with the residual in the next
-  logic [2:0] fetch_t;
+  // one step counter copy, one-hot, for each row
+  logic [3:0][3:0] fetch_pick;
   logic [3:0][15:0] rows_y;
   logic [3:0][11:0] rows_q;
   logic [3:0][15:0] rows_sum;
 
-  assign fetch_t = phase + 3'd3;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        fetch_pick[n] <= 4'b1000;
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        fetch_pick[n] <= {fetch_pick[n][2:0], fetch_pick[n][3]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      rows_y[n] <= ybuf[4 * n + int'(fetch_t[1:0])];
-      rows_q[n] <= residual[48 * n + 12 * int'(fetch_t[1:0]) +: 12];
+      logic [15:0] y;
+      logic [11:0] q;
+      y = '0;
+      q = '0;
+      for (int t = 0; t < 4; t++) begin
+        if (fetch_pick[n][t]) begin
+          y = y | ybuf[4 * n + t];
+          q = q | residual[48 * n + 12 * t +: 12];
+        end
+      end
+      rows_y[n] <= y;
+      rows_q[n] <= residual_kept[n / 2] ? q : '0;
     end
   end
 
@@ -603,45 +791,50 @@ module rodna_pred_array
   end
 
   // one column of every vertical buffer, shared by both buses
-  logic [2:0][3:0][15:0] vbuf_column;
+  logic [2:0][3:0][13:0] vbuf_column;
 
   always_comb begin
     for (int x = 0; x < 3; x++) begin
       for (int n = 0; n < 4; n++) begin
-        vbuf_column[x][n] = 16'(signed'(vbuf[x][8 * n + int'(bus_t)]));
+        vbuf_column[x][n] = '0;
+        for (int t = 0; t < 8; t++) begin
+          if (column_pick[x][n][t]) begin
+            vbuf_column[x][n] = vbuf_column[x][n] | vbuf[x][8 * n + t];
+          end
+        end
       end
     end
   end
 
   always_comb begin
     for (int bus = 0; bus < 2; bus++) begin
-      source_t source;
-      record_t record;
-      logic k;
-      logic [1:0] x;
-      logic [3:0] px;
-      logic present;
-      source = source_at(bus_wave.index, bus);
-      record = records[bus_wave.first + 3'(source.block)];
-      k = source.pass == PASS_H1;
-      x = 2'((int'(record.vbase) + int'(k)) % 3);
-      px = k ? record.job.pred_1.phase_x : record.job.pred_0.phase_x;
-      present = 2'(k) < record.job.predictions;
       for (int n = 0; n < 4; n++) begin
-        case (source.pass)
+        logic [13:0] picked;
+        picked = '0;
+        for (int x = 0; x < 3; x++) begin
+          if (n < 2 ? bus_buffer[bus][x] : bus_buffer_upper[bus][x]) begin
+            picked = picked | vbuf_column[x][n];
+          end
+        end
+        case (n < 2 ? bus_pass[bus] : bus_pass_upper[bus])
           PASS_H0, PASS_H1: begin
-            bus_operand_next[bus][n] = present ? vbuf_column[x][n] : '0;
-            bus_coef_next[bus][n] = folded_coef(px, 2'(n), bus_t);
+            bus_operand_next[bus][n] = bus_present[bus] ? 16'(signed'(picked)) : '0;
+            bus_coef_next[bus][n] = folded_coef(bus_px[bus], 2'(n), bus_t[bus][n / 2]);
           end
           PASS_IR: begin
             // the residual joins here: 4q + ((sum + 2^(10 + w)) >> (11 + w)) is the
             // specified Y, because q << (13 + w) is a multiple of 2^(11 + w)
             bus_operand_next[bus][n] = rows_sum[n];
-            bus_coef_next[bus][n] = idct_coef(bus_t[1:0], 2'(n));
+            bus_coef_next[bus][n] = idct_coef(bus_t[bus][n / 2][1:0], 2'(n));
           end
           default: begin
-            bus_operand_next[bus][n] = zbuf[4 * int'(bus_t[1:0]) + n];
-            bus_coef_next[bus][n] = idct_coef(bus_t[1:0], 2'(n));
+            bus_operand_next[bus][n] = '0;
+            for (int t = 0; t < 4; t++) begin
+              if (zbuf_pick[bus][n][t]) begin
+                bus_operand_next[bus][n] = bus_operand_next[bus][n] | zbuf[4 * t + n];
+              end
+            end
+            bus_coef_next[bus][n] = idct_coef(bus_t[bus][n / 2][1:0], 2'(n));
           end
         endcase
       end
@@ -653,38 +846,14 @@ module rodna_pred_array
     bus_coef <= bus_coef_next;
   end
 
-  // per-bus constants of the lane and result steps
-  // the rounding constants enter as preloads, and the first prediction's sum
-  // becomes the second one's preload
-  logic [1:0][27:0] lane_h0_preload;
-  logic [1:0] done_wide;
-
-  always_comb begin
-    for (int bus = 0; bus < 2; bus++) begin
-      source_t source;
-      record_t record;
-      source = source_at(lane_wave.index, bus);
-      record = records[lane_wave.first + 3'(source.block)];
-      case (record.job.predictions)
-        2'd1: lane_h0_preload[bus] = 28'd1024;
-        2'd2: lane_h0_preload[bus] = 28'd2048;
-        default: lane_h0_preload[bus] = 28'd0;
-      endcase
-      source = source_at(done_wave.index, bus);
-      record = records[done_wave.first + 3'(source.block)];
-      done_wide[bus] = record.job.predictions == 2'd2;
-    end
-  end
-
   // lanes
-  logic [2:0] lane_t;
+  // every lane keeps its own step counter and its own copy of the wave's work,
+  // looked up from next_wave when the lane wave loads
   logic [15:0][LANES-1:0] p_hit;
   logic [15:0][LANES-1:0] y_hit;
   logic [15:0][LANES-1:0] z_hit;
   logic [15:0][LANES-1:0] s_hit;
   logic [LANES-1:0][15:0] wide_result;
-
-  assign lane_t = phase + 3'd1;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam logic [15:0] OPERANDS = operand_mask(lane);
@@ -692,8 +861,11 @@ module rodna_pred_array
     localparam logic [31:0][9:0] JOBS = job_table(lane);
     localparam logic [15:0] PRELOADS = preload_mask(lane);
 
+    logic [2:0] step;
+    logic [2:0] lane_t;
     lane_job_t work;
     lane_job_t done;
+    logic done_wide;
     logic pair;
     logic [3:0] operand_select;
     logic [3:0] coef_select;
@@ -704,8 +876,23 @@ module rodna_pred_array
     logic half_step;
     logic enable;
 
-    assign work = JOBS[lane_wave.index] & {lane_wave.active, 9'h1ff};
-    assign done = JOBS[done_wave.index] & {done_wave.active, 9'h1ff};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        step <= '0;
+        work <= '0;
+        done <= '0;
+        done_wide <= 1'b0;
+      end else begin
+        step <= step + 3'd1;
+        if (step == 3'd6) begin
+          work <= JOBS[next_wave.index] & {next_wave.active, 9'h1ff};
+          done <= work;
+          done_wide <= lane_wide[work.bus];
+        end
+      end
+    end
+
+    assign lane_t = step + 3'd1;
 
     always_comb begin
       pair = !work.vertical && (work.pass == PASS_IR || work.pass == PASS_IC);
@@ -738,8 +925,8 @@ module rodna_pred_array
 
     // buffer writes straight from the accumulator: full units in phase 1, first halves of pairs in phase 5
 
-    assign full_step = phase == 3'd1 && done.busy && !done.vertical;
-    assign half_step = phase == 3'd5 && work.busy && !work.vertical;
+    assign full_step = step == 3'd1 && done.busy && !done.vertical;
+    assign half_step = step == 3'd5 && work.busy && !work.vertical;
 
     for (genvar j = 0; j < 16; j++) begin : g_write
       localparam logic P_OWNER = can_write(lane, PASS_H0, j);
@@ -772,7 +959,7 @@ module rodna_pred_array
       end
     end
 
-    assign wide_result[lane] = done_wide[done.bus] ? result[lane][27:12] : result[lane][26:11];
+    assign wide_result[lane] = done_wide ? result[lane][27:12] : result[lane][26:11];
 
     rodna_lane #(
       .OPERANDS (OPERANDS),
@@ -794,14 +981,28 @@ module rodna_pred_array
   end
 
   // vertical results, written in phase 1 of the next wave
+  // the group enables are decoded in phase 0 and registered
   vertical_t done_vertical;
   record_t done_vertical_record;
   logic [1:0] done_vbuf;
+  logic [2:0][REGION-1:0] vbuf_write;
 
   always_comb begin
     done_vertical = vertical_at(done_wave.index);
     done_vertical_record = records[done_wave.first + 3'(done_vertical.s)];
     done_vbuf = 2'((int'(done_vertical_record.vbase) + int'(done_vertical.k)) % 3);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vbuf_write <= '0;
+    end else begin
+      for (int x = 0; x < 3; x++) begin
+        for (int m = 0; m < REGION; m++) begin
+          vbuf_write[x][m] <= phase == 3'd0 && done_wave.active && done_vertical.valid && int'(done_vertical.m) == m && int'(done_vbuf) == x;
+        end
+      end
+    end
   end
 
   for (genvar x = 0; x < 3; x++) begin : g_vbuf
@@ -810,7 +1011,7 @@ module rodna_pred_array
 
       rodna_clock_gate u_gate (
         .clk (clk),
-        .enable (phase == 3'd1 && done_wave.active && done_vertical.valid && int'(done_vertical.m) == m && int'(done_vbuf) == x),
+        .enable (vbuf_write[x][m]),
         .test_enable (scan_en),
         .clk_gated (group_clk)
       );
@@ -925,24 +1126,44 @@ module rodna_pred_array
   end
 
   // output rows
+  // the owner of the column writes of phases 5 and 1 is looked up a cycle ahead
   logic s_mark_valid;
   logic [2:0] s_mark_block;
+  logic [2:0] s_mark_tag;
+  logic [2:0] s_mark_kind;
   logic [3:0] row_ready;
   logic [1:0] row_pick;
   logic [2:0] s_mb_tag;
   logic [2:0] s_block;
 
-  always_comb begin
-    s_mark_valid = 1'b0;
-    s_mark_block = s_owner;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_mark_valid <= 1'b0;
+      s_mark_block <= '0;
+    end else begin
+      s_mark_valid <= 1'b0;
+      for (int bus = 0; bus < 2; bus++) begin
+        source_t source;
+        wave_t wave;
+        wave = phase == 3'd4 ? lane_wave : done_wave;
+        source = source_at(wave.index, bus);
+        if (source.valid && source.pass == PASS_IC && wave.active && (phase == 3'd4 || phase == 3'd0)) begin
+          s_mark_valid <= records[wave.first + 3'(source.block)].valid;
+          s_mark_block <= wave.first + 3'(source.block);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int bus = 0; bus < 2; bus++) begin
       source_t source;
       wave_t wave;
-      wave = phase == 3'd5 ? lane_wave : done_wave;
+      wave = phase == 3'd4 ? lane_wave : done_wave;
       source = source_at(wave.index, bus);
-      if (source.valid && source.pass == PASS_IC && wave.active && (phase == 3'd5 || phase == 3'd1)) begin
-        s_mark_valid = records[wave.first + 3'(source.block)].valid;
-        s_mark_block = wave.first + 3'(source.block);
+      if (source.valid && source.pass == PASS_IC) begin
+        s_mark_tag <= records[wave.first + 3'(source.block)].job.mb_tag;
+        s_mark_kind <= records[wave.first + 3'(source.block)].job.block;
       end
     end
   end
@@ -967,9 +1188,39 @@ module rodna_pred_array
   assign out_mb_tag = s_mb_tag;
   assign out_block = s_block;
 
+  // the data row select is a one-hot register kept in step with s_written, one copy for
+  // each half of the row
+  // every bit of the two copies resets to a different value, so synthesis keeps both
+  // (the high copy is wrong for the first cycle after reset, while out_valid is low)
+  logic [15:0] s_written_next;
+  logic [3:0] row_ready_next;
+  logic [3:0] data_pick_next;
+  logic [3:0] data_pick_low;
+  logic [3:0] data_pick_high;
+
+  always_comb begin
+    s_written_next = s_written;
+    for (int j = 0; j < 16; j++) begin
+      if (s_write_all[j] && s_mark_valid) begin
+        s_written_next[j] = 1'b1;
+      end else if (out_valid && out_ready && j / 4 == int'(row_pick)) begin
+        s_written_next[j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      row_ready_next[i] = &s_written_next[4 * i +: 4];
+    end
+    data_pick_next = row_ready_next[0] ? 4'b0001 : row_ready_next[1] ? 4'b0010 : row_ready_next[2] ? 4'b0100 : 4'b1000;
+  end
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      out_data[n] = sbuf[4 * int'(row_pick) + n];
+      out_data[n] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (n < 2 ? data_pick_low[i] : data_pick_high[i]) begin
+          out_data[n] = out_data[n] | sbuf[4 * i + n];
+        end
+      end
     end
   end
 
@@ -977,24 +1228,22 @@ module rodna_pred_array
     if (!rst_n) begin
       s_written <= '0;
       s_owner <= '0;
+      data_pick_low <= 4'b1000;
+      data_pick_high <= 4'b0111;
     end else begin
       if (|s_write_all && s_mark_valid) begin
         s_owner <= s_mark_block;
       end
-      for (int j = 0; j < 16; j++) begin
-        if (s_write_all[j] && s_mark_valid) begin
-          s_written[j] <= 1'b1;
-        end else if (out_valid && out_ready && j / 4 == int'(row_pick)) begin
-          s_written[j] <= 1'b0;
-        end
-      end
+      s_written <= s_written_next;
+      data_pick_low <= data_pick_next;
+      data_pick_high <= data_pick_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (|s_write_all && s_mark_valid) begin
-      s_mb_tag <= records[s_mark_block].job.mb_tag;
-      s_block <= records[s_mark_block].job.block;
+      s_mb_tag <= s_mark_tag;
+      s_block <= s_mark_kind;
     end
   end
 
