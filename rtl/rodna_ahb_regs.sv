@@ -125,7 +125,8 @@ module rodna_ahb_regs
   logic data_mapped;
   logic [3:0] data_index;
   logic error_first;
-  logic error_second;
+  logic next_mapped;
+  logic [3:0] next_index;
 
   assign accept = hsel && hready && htrans[1];
   assign size_error = hsize != 3'b010;
@@ -134,24 +135,34 @@ module rodna_ahb_regs
     if (!fab_rst_n) begin
       data_valid <= 1'b0;
       error_first <= 1'b0;
-      error_second <= 1'b0;
     end else begin
       data_valid <= accept && !size_error;
       error_first <= accept && size_error;
-      error_second <= error_first;
     end
   end
+
+  // the read mux below selects with the address of the coming data phase
+  assign next_mapped = accept ? haddr[11:6] == 6'd0 : data_mapped;
+  assign next_index = accept ? haddr[5:2] : data_index;
 
   always_ff @(posedge fab_clk) begin
+    data_mapped <= next_mapped;
+    data_index <= next_index;
     if (accept) begin
       data_write <= hwrite;
-      data_mapped <= haddr[11:6] == 6'd0;
-      data_index <= haddr[5:2];
     end
   end
 
-  assign hreadyout = !error_first;
-  assign hresp = error_first || error_second;
+  // responses straight from registers, ERROR held for two cycles
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else begin
+      hreadyout <= !(accept && size_error);
+      hresp <= (accept && size_error) || error_first;
+    end
+  end
 
   // configuration registers
   logic control_enable;
@@ -168,19 +179,30 @@ module rodna_ahb_regs
     end
   end
 
+  // next values, also read back by a read that follows a write at once
+  logic next_enable;
+  logic [3:0][28:0] next_base;
+
+  always_comb begin
+    next_enable = control_enable;
+    next_base = buffer_base;
+    if (write_hit[0]) begin
+      next_enable = hwdata[0];
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (write_hit[n + 1]) begin
+        next_base[n] = hwdata[31:3];
+      end
+    end
+  end
+
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       control_enable <= 1'b0;
       buffer_base <= '0;
     end else begin
-      if (write_hit[0]) begin
-        control_enable <= hwdata[0];
-      end
-      for (int n = 0; n < 4; n++) begin
-        if (write_hit[n + 1]) begin
-          buffer_base[n] <= hwdata[31:3];
-        end
-      end
+      control_enable <= next_enable;
+      buffer_base <= next_base;
     end
   end
 
@@ -320,27 +342,35 @@ module rodna_ahb_regs
   // core status reads its reset values until the first transfer after a reset
   assign status_visible = status_valid && !core_reset_fab;
 
-  // read data
+  // read data is registered at the end of the address phase. A write in its
+  // data phase is forwarded, so a read right after it returns the new value.
+  // Core status is the value held during the address phase.
+  logic [31:0] read_value;
+
   always_comb begin
-    hrdata = '0;
-    case (data_mapped ? data_index : 4'd15)
-      4'd0: hrdata = ID_VALUE;
-      4'd1: hrdata = {31'b0, control_enable};
+    read_value = '0;
+    case (next_mapped ? next_index : 4'd15)
+      4'd0: read_value = ID_VALUE;
+      4'd1: read_value = {31'b0, next_enable};
       4'd2: begin
-        hrdata[0] = core_reset_fab;
-        hrdata[1] = refresh_fab;
-        hrdata[2] = status_visible && fab_busy;
-        hrdata[7:4] = status_visible ? fab_buffer_busy : 4'b0;
+        read_value[0] = core_reset_fab;
+        read_value[1] = refresh_fab;
+        read_value[2] = status_visible && fab_busy;
+        read_value[7:4] = status_visible ? fab_buffer_busy : 4'b0;
       end
-      4'd3: hrdata[15:0] = status_visible ? fab_bist : 16'b0;
-      4'd4: hrdata = status_visible ? fab_mb_count : 32'b0;
-      4'd5: hrdata[15:0] = status_visible ? fab_error_count : 16'b0;
-      4'd8: hrdata = {buffer_base[0], 3'b0};
-      4'd9: hrdata = {buffer_base[1], 3'b0};
-      4'd10: hrdata = {buffer_base[2], 3'b0};
-      4'd11: hrdata = {buffer_base[3], 3'b0};
-      default: hrdata = '0;
+      4'd3: read_value[15:0] = status_visible ? fab_bist : 16'b0;
+      4'd4: read_value = status_visible ? fab_mb_count : 32'b0;
+      4'd5: read_value[15:0] = status_visible ? fab_error_count : 16'b0;
+      4'd8: read_value = {next_base[0], 3'b0};
+      4'd9: read_value = {next_base[1], 3'b0};
+      4'd10: read_value = {next_base[2], 3'b0};
+      4'd11: read_value = {next_base[3], 3'b0};
+      default: read_value = '0;
     endcase
+  end
+
+  always_ff @(posedge fab_clk) begin
+    hrdata <= read_value;
   end
 
 endmodule

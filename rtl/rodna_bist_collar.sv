@@ -27,12 +27,35 @@ module rodna_bist_collar #(
   output logic fail
 );
 
+  // select, clear and the reset are registered on the free clock, since they
+  // come from across the die. The controller sends the other commands a cycle
+  // later to match.
+  logic local_rst_n;
+  logic select_q;
+  logic clear_q;
+
+  // keep stops synthesis from merging the local copies of the reset
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      select_q <= 1'b0;
+      clear_q <= 1'b0;
+    end else begin
+      select_q <= select;
+      clear_q <= clear;
+    end
+  end
+
   // the collar and the macro's BIST clock run only while the group is selected,
   // and during reset so that the synchronous reset takes effect
   logic gate_enable;
   logic gated_clk;
 
-  assign gate_enable = select || !rst_n;
+  assign gate_enable = select_q || !local_rst_n;
 
   rodna_clock_gate u_clock_gate (
     .clk (clk),
@@ -48,7 +71,7 @@ module rodna_bist_collar #(
   logic pattern_odd_q;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bist_en <= 1'b0;
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -82,7 +105,7 @@ module rodna_bist_collar #(
   logic [WIDTH-1:0] expected;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_pending <= 1'b0;
       check_valid <= 1'b0;
     end else begin
@@ -104,9 +127,9 @@ module rodna_bist_collar #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fail <= 1'b0;
-    end else if (clear) begin
+    end else if (clear_q) begin
       fail <= 1'b0;
     end else if (check_valid && read_data != expected) begin
       fail <= 1'b1;

@@ -33,6 +33,15 @@ module rodna_mbist
     EXIT_IDLE
   } bist_state_t;
 
+  // local copy of the reset, because the core reset tree arrives late here
+  logic local_rst_n;
+
+  // keep stops synthesis from merging the local copies of the reset
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // start request from the TAP, one run per rising edge
   logic start_sync;
   logic start_previous;
@@ -46,7 +55,7 @@ module rodna_mbist
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       start_previous <= 1'b1;
     end else begin
       start_previous <= start_sync;
@@ -66,6 +75,7 @@ module rodna_mbist
   logic running;
   logic done;
   logic march_seen;
+  logic march_begun;
   logic active_q;
 
   // March C-: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0
@@ -84,7 +94,7 @@ module rodna_mbist
   assign start_run = start && state == IDLE;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= IDLE;
       group <= '0;
       element <= '0;
@@ -97,9 +107,12 @@ module rodna_mbist
       running <= 1'b0;
       done <= 1'b0;
       march_seen <= 1'b0;
+      march_begun <= 1'b0;
     end else begin
+      // the macros see the march a cycle after the controller does
       march_seen <= state == MARCH && group == 2'd0 && !running;
-      if (march_seen) begin
+      march_begun <= march_seen;
+      if (march_begun) begin
         running <= 1'b1;
       end
       case (state)
@@ -161,9 +174,10 @@ module rodna_mbist
           wait_count <= '0;
         end
         EXIT_IDLE: begin
-          // covers the exit idle cycle and the last compare in the collars
+          // covers the exit idle cycle, the last compare in the collars and
+          // the fail registers on both sides
           wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd4) begin
+          if (wait_count == 3'd6) begin
             if (group == 2'd3) begin
               state <= IDLE;
               running <= 1'b0;
@@ -203,11 +217,24 @@ module rodna_mbist
     even_value = op_value ^ (checkerboard && march_address[0]);
   end
 
-  // commands to the collars, registered here and again in each collar
+  // commands to the collars. The collars register select and clear on arrival,
+  // so the other commands take a second register here to stay aligned.
+  logic step_enable;
+  logic step_mem;
+  logic step_write;
+  logic step_read;
+  logic [7:0] step_address;
+  logic step_even;
+  logic step_odd;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       group_select <= '0;
       clear <= 1'b0;
+      step_enable <= 1'b0;
+      step_mem <= 1'b0;
+      step_write <= 1'b0;
+      step_read <= 1'b0;
       bist_enable <= 1'b0;
       mem_enable <= 1'b0;
       write_enable <= 1'b0;
@@ -215,35 +242,43 @@ module rodna_mbist
     end else begin
       group_select <= '0;
       clear <= state == CLEAR;
-      bist_enable <= state == ENTRY_ENABLE || state == MARCH || state == EXIT_ENABLE;
-      mem_enable <= state == MARCH;
-      write_enable <= state == MARCH && op_write;
-      read_enable <= state == MARCH && !op_write;
+      step_enable <= state == ENTRY_ENABLE || state == MARCH || state == EXIT_ENABLE;
+      step_mem <= state == MARCH;
+      step_write <= state == MARCH && op_write;
+      step_read <= state == MARCH && !op_write;
       if (state == CLEAR) begin
         group_select <= 4'b1111;
       end else if (state != IDLE && state != DRAIN) begin
         group_select[group] <= 1'b1;
       end
+      bist_enable <= step_enable;
+      mem_enable <= step_mem;
+      write_enable <= step_write;
+      read_enable <= step_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    address <= march_address;
-    pattern_even <= even_value;
-    pattern_odd <= even_value ^ checkerboard;
+    step_address <= march_address;
+    step_even <= even_value;
+    step_odd <= even_value ^ checkerboard;
+    address <= step_address;
+    pattern_even <= step_even;
+    pattern_odd <= step_odd;
   end
 
-  // status, with done one cycle behind the last fail update
+  // status, with done one cycle behind the last fail update. The collars' fail
+  // bits are registered before the OR.
   logic [12:0] fail_q;
   logic fail_any;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fail_q <= '0;
       fail_any <= 1'b0;
     end else begin
       fail_q <= macro_fail;
-      fail_any <= macro_fail != '0;
+      fail_any <= fail_q != '0;
     end
   end
 

@@ -35,9 +35,20 @@ module rodna_output_writer
   // only be written whole. write jobs sit in bank 0 at {1, 0000, tag}.
   localparam int BEATS_PER_MB = 24;
 
+  // local copy of the reset, because the core reset tree arrives late at the
+  // far end of the die
+  logic local_rst_n;
+
+  // keep stops synthesis from merging the local copies of the reset
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // per-tag state
   logic [7:0][4:0] beat_count;
-  logic [3:0] jobs_pending;
+  logic [7:0] staged;
+  logic [7:0] jobs_pending;
 
   // rounding and clamping of one block row
   logic [3:0][7:0] pixel;
@@ -57,17 +68,18 @@ module rodna_output_writer
   end
 
   // a tag's staging is not free while a complete macroblock waits there
-  assign out_ready = beat_count[out_mb_tag] != 5'(BEATS_PER_MB);
+  assign out_ready = local_rst_n && !staged[out_mb_tag];
 
   // an accepted row is written to its bank in the same cycle
   logic beat_write;
 
   assign beat_write = out_valid && out_ready;
 
-  // write job, stored in bank 0 when no row is written there
+  // write job, stored in bank 0 when no row is offered there. A refused row
+  // holds the job back too, so the job path does not wait for out_ready.
   logic job_write;
 
-  assign write_job_ready = jobs_pending != 4'd8 && !(beat_write && !out_block[0]);
+  assign write_job_ready = local_rst_n && !jobs_pending[7] && !(out_valid && !out_block[0]);
   assign job_write = write_job_valid && write_job_ready;
 
   // output sequence
@@ -98,6 +110,8 @@ module rodna_output_writer
   logic job_dct_type;
 
   logic [28:0] address;
+  logic [13:0] address_low;
+  logic [14:0] address_high;
   logic [16:0] row_shift;
   logic [6:0] width_shift;
 
@@ -105,7 +119,7 @@ module rodna_output_writer
   logic job_ready_to_send;
 
   assign read_free = !beat_write && !job_write;
-  assign job_ready_to_send = jobs_pending != 4'd0 && beat_count[tag] == 5'(BEATS_PER_MB);
+  assign job_ready_to_send = jobs_pending[0] && staged[tag];
 
   // picture geometry
   logic field_picture;
@@ -178,30 +192,41 @@ module rodna_output_writer
     end
   end
 
-  // address adder, shared by the multiply and the row steps
-  logic [28:0] adder_a;
+  // address adder, shared by the multiply and the row steps. The low 14 bits
+  // add in the cycle of the step and the high bits in the next one with the
+  // registered carry. Every step is followed by a cycle without mw_valid, so
+  // mw_addr is whole whenever it is offered.
+  logic address_step;
   logic [28:0] adder_b;
-  logic [28:0] adder_sum;
+  logic [13:0] low_a;
+  logic [14:0] low_sum;
+  logic high_pending;
+  logic high_load;
+  logic high_carry;
+  logic [14:0] high_b;
+  logic [14:0] high_a;
 
   always_comb begin
-    adder_a = address;
+    low_a = address_low;
     adder_b = 29'(row_step);
     if (state == START) begin
-      adder_a = job_base;
+      low_a = job_base[13:0];
       adder_b = 29'(job_x);
     end else if (state == MULTIPLY) begin
       adder_b = width_shift[0] ? 29'(row_shift) : 29'd0;
     end
   end
 
-  assign adder_sum = adder_a + adder_b;
+  assign low_sum = {1'b0, low_a} + {1'b0, adder_b[13:0]};
+  assign high_a = high_load ? job_base[28:14] : address_high;
 
   logic transfer;
 
   assign transfer = mw_valid && mw_ready;
+  assign address_step = state == START || state == MULTIPLY || (state == WORD_SEND && transfer);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= IDLE;
       tag <= '0;
       word <= '0;
@@ -285,17 +310,35 @@ module rodna_output_writer
 
   always_ff @(posedge clk) begin
     if (state == START) begin
-      address <= adder_sum;
       row_shift <= 17'(chroma ? chroma_row : luma_row);
       width_shift <= job_width;
     end else if (state == MULTIPLY) begin
-      address <= adder_sum;
       row_shift <= {row_shift[15:0], 1'b0};
       width_shift <= {1'b0, width_shift[6:1]};
-    end else if (state == WORD_SEND && transfer) begin
-      address <= adder_sum;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      high_pending <= 1'b0;
+    end else begin
+      high_pending <= address_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_step) begin
+      address_low <= low_sum[13:0];
+      high_carry <= low_sum[14];
+      high_b <= adder_b[28:14];
+      high_load <= state == START;
+    end
+    if (high_pending) begin
+      address_high <= high_a + high_b + 15'(high_carry);
+    end
+  end
+
+  assign address = {address_high, address_low};
 
   always_ff @(posedge clk) begin
     if (state == WORD_CAPTURE) begin
@@ -307,22 +350,38 @@ module rodna_output_writer
   assign mw_addr = address;
   assign mw_strb = 8'hFF;
 
-  // tag bookkeeping
+  // tag bookkeeping. staged is the registered compare of a tag's count with
+  // a whole macroblock, and jobs_pending counts jobs as a thermometer code, so
+  // the handshakes only meet short paths.
+  logic [7:0] beat_hit;
+  logic [7:0] tag_done;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      beat_hit[t] = out_valid && out_mb_tag == 3'(t) && !staged[t];
+      tag_done[t] = state == FINISH && tag == 3'(t);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       beat_count <= '0;
+      staged <= '0;
       jobs_pending <= '0;
     end else begin
-      if (beat_write) begin
-        beat_count[out_mb_tag] <= beat_count[out_mb_tag] + 5'd1;
-      end
-      if (state == FINISH) begin
-        beat_count[tag] <= '0;
+      for (int t = 0; t < 8; t++) begin
+        if (tag_done[t]) begin
+          beat_count[t] <= '0;
+          staged[t] <= 1'b0;
+        end else if (beat_hit[t]) begin
+          beat_count[t] <= beat_count[t] + 5'd1;
+          staged[t] <= beat_count[t] == 5'(BEATS_PER_MB - 1);
+        end
       end
       if (job_write && state != FINISH) begin
-        jobs_pending <= jobs_pending + 4'd1;
+        jobs_pending <= {jobs_pending[6:0], 1'b1};
       end else if (!job_write && state == FINISH) begin
-        jobs_pending <= jobs_pending - 4'd1;
+        jobs_pending <= {1'b0, jobs_pending[7:1]};
       end
     end
   end
