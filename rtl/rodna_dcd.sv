@@ -78,6 +78,33 @@ module rodna_dcd
     .rst_out_n (core_rst_n)
   );
 
+  // one reset register per unit
+  // The synchronous core reset reaches about 10,000 flops. A register beside
+  // each unit keeps every tree short, and all copies release in the same
+  // cycle. keep stops synthesis from merging the equal registers.
+  logic intake_rst_n;
+  logic queue_rst_n;
+  logic header_rst_n;
+  logic sequencer_rst_n;
+  logic fetch_rst_n;
+  logic cache_rst_n;
+  logic array_rst_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) intake_rst_n <= core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk) queue_rst_n <= core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk) header_rst_n <= core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk) sequencer_rst_n <= core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk) fetch_rst_n <= core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk) cache_rst_n <= core_rst_n;
+  (* keep *)
+  always_ff @(posedge core_clk) array_rst_n <= core_rst_n;
+
   // scan ports are stitched by the flow
   assign scan_out = '0;
 
@@ -188,7 +215,7 @@ module rodna_dcd
 
   rodna_intake u_intake (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (intake_rst_n),
     .cfg_ready (cfg_ready),
     .cfg_enable (cfg_enable),
     .cfg_buffer_base (cfg_buffer_base),
@@ -222,7 +249,7 @@ module rodna_dcd
 
   rodna_coef_queue u_coef_queue (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (queue_rst_n),
     .space (queue_space),
     .wr_ready (queue_wr_ready),
     .wr_en (queue_wr_en),
@@ -244,7 +271,7 @@ module rodna_dcd
 
   rodna_header_store u_header_store (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (header_rst_n),
     .alloc_slot (header_alloc_slot),
     .space (header_space),
     .occupied (header_occupied),
@@ -274,7 +301,7 @@ module rodna_dcd
 
   rodna_sequencer u_sequencer (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (sequencer_rst_n),
     .header_commit (header_commit),
     .header_rd_en (sequencer_header_rd_en),
     .header_rd_grant (sequencer_header_rd_grant),
@@ -312,7 +339,7 @@ module rodna_dcd
 
   rodna_window_fetch u_window_fetch (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (fetch_rst_n),
     .quiesce (bist_quiesce),
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
@@ -340,7 +367,7 @@ module rodna_dcd
 
   rodna_window_cache u_window_cache (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (cache_rst_n),
     .fill_push_valid (fill_push_valid),
     .fill_push_ready (fill_push_ready),
     .fill_push (fill_push),
@@ -368,7 +395,7 @@ module rodna_dcd
   // prediction array
   rodna_pred_array u_pred_array (
     .clk (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (array_rst_n),
     .scan_en (scan_en),
     .job_valid (job_valid),
     .job_ready (job_ready),

@@ -1,7 +1,7 @@
 package rodna_pkg;
 
   // array size, 11 to 16
-  localparam int LANES = 12;
+  localparam int LANES = 11;
 
   // entropy decoder beat kinds
   localparam logic [1:0] KIND_COEF = 2'd0;
