@@ -10,7 +10,7 @@ arithmetic is defined in the reconstruction chapter, and the ports, streams,
 registers, TAP and BIST behaviour in the interface chapter.
 
 The block is one flat level, ``rodna_dcd``, in IHP SG13G2 at 137 MHz, with 13
-kit SRAMs and about 31,000 standard cells as placed. Figures in this chapter
+kit SRAMs and about 45,000 standard cells before placement. Figures in this chapter
 that rest on unit estimates or on typical Liberty energies are estimates until
 trial synthesis and the first placed run.
 
@@ -73,28 +73,36 @@ while the level is set and then discards beats until a picture header.
 Units and data flow
 -------------------
 
-==========================  ==================================================  ======
-module                      job                                                 cells
-==========================  ==================================================  ======
-``rodna_intake``            takes beats, keeps each block's corner, writes      800
+==========================  ==================================================  ========  =========
+module                      job                                                 planned   measured
+==========================  ==================================================  ========  =========
+``rodna_intake``            takes beats, keeps each block's corner, writes      800       3,254
                             headers and vectors, holds picture headers
-``rodna_coef_queue``        4 x 256x48, one corner row a macro                  600
-``rodna_header_store``      1 x 256x32, header and vectors of a macroblock      300
-``rodna_sequencer``         walks macroblocks, fetches up to 7 ahead, issues    1,500
+``rodna_coef_queue``        4 x 256x48, one corner row a macro                  600       907
+``rodna_header_store``      1 x 256x32, header and vectors of a macroblock      300       163
+``rodna_sequencer``         walks macroblocks, fetches up to 7 ahead, issues    1,500     1,510
                             block jobs
-``rodna_window_fetch``      clamped read requests for each direction's regions  1,000
-``rodna_window_cache``      6 x 256x64, fill buffer, alignment, broadcast       2,500
-``rodna_pred_array``,       ``LANES`` lanes, phase tables, transpose buffer,    21,000
+``rodna_window_fetch``      clamped read requests for each direction's regions  1,000     2,103
+``rodna_window_cache``      6 x 256x64, fill buffer, alignment, broadcast       2,500     2,820
+``rodna_pred_array``,       ``LANES`` lanes, phase tables, transpose buffer,    21,000    28,759
 ``rodna_lane``              pass control
-``rodna_output_writer``     rounding, clamping, 2 x 256x64 staging, writes      1,200
-``rodna_ahb_regs``          registers, counters, crossing to the core           1,000
-``rodna_passthru``          two ``clk_fab`` stages of 137 bits                  300
-``rodna_tap``               TAP controller, 4-bit IR                            300
-``rodna_mbist``,            March C- controller, one collar a macro             2,500
+``rodna_output_writer``     rounding, clamping, 2 x 256x64 staging, writes      1,200     1,297
+``rodna_ahb_regs``          registers, counters, crossing to the core           1,000     1,452
+``rodna_passthru``          two ``clk_fab`` stages of 137 bits                  300       274
+``rodna_tap``               TAP controller, 4-bit IR                            300       228
+``rodna_mbist``,            March C- controller, one collar a macro             2,500     2,233
 ``rodna_bist_collar``
-==========================  ==================================================  ======
+total                                                                           33,000    45,039
+==========================  ==================================================  ========  =========
 
-Cell counts are estimates at 12 lanes.
+Planned counts are the plan's estimates at 12 lanes. Measured counts are
+from the trial synthesis at 11 lanes (``scripts/unit_cells.tcl``: Yosys with
+ABC on the slow corner's cells, before scan, buffering and repair, at commit
+0e6b70c). The array is 37% over its estimate, mostly in the 11 lanes'
+multipliers (about 1,200 cells a lane) and about 3,700 buffer flops, and the
+intake holds the four picture contexts with their sampled buffer addresses.
+The planned size of about 31,000 placed cells is corrected to the measured
+one, with the function kept.
 
 Kit cells named in RTL sit in wrappers: ``rodna_sram_256x64``,
 ``rodna_sram_256x48`` and ``rodna_sram_256x32`` (``A_DLY`` tied high, byte masks
@@ -156,11 +164,10 @@ other with no drain between macroblocks. The schedule model
 (``model/rodna_schedule.tcl``) checks the schedule cycle by cycle at 11, 12 and
 16 lanes.
 
-``LANES`` in ``rodna_pkg`` is 12. Trial synthesis sets it to the value from 11
-to 16 that comes nearest 31,000 placed cells, and every value in that range must
-work. The unit estimates add up to 33,000 cells at 12 lanes before repair and
-clock cells, so 11 or 12 is expected. If 11 lanes still places above 31,000
-cells, the planned size is corrected and the function kept.
+``LANES`` in ``rodna_pkg`` is 11, the accepted value that comes nearest the
+planned 31,000 placed cells: the trial synthesis gave about 45,000 cells
+before placement at 11 lanes, and each lane adds about 1,200. Every value from
+11 to 16 works, as the schedule model and the array's own tests show.
 
 Lane timing
 -----------
