@@ -52,7 +52,7 @@
       "+test=mixed",
       "+test=fields",
       "+test=stalls +seed=3",
-      "+test=malformed +errors=128",
+      "+test=malformed",
       "+test=ahb",
       "+test=passthru",
       "+test=tap",

@@ -8,6 +8,7 @@ module rodna_case_gen;
     string name;
     int unsigned random_state;
     logic [51:0] stream [$];
+    logic [63:0] pictures [$];
     logic [63:0] initial_memory [longint unsigned];
     longint unsigned bases [4];
     rodna_model model;
@@ -93,9 +94,16 @@ module rodna_case_gen;
 
     function void beat(logic [1:0] kind, logic last, logic [47:0] data);
       logic [51:0] entry;
+      int taken;
       entry = {1'b0, kind, last, data};
       stream.push_back(entry);
+      taken = model.picture_count;
       model.beat(kind, last, data);
+
+      // each taken picture header, with the writes of every picture before it
+      if (model.picture_count != taken) begin
+        pictures.push_back({32'(stream.size() - 1), 32'(model.writes.size())});
+      end
     endfunction
 
     function void picture(int picture_structure, int picture_coding, int second_field,
@@ -334,6 +342,17 @@ module rodna_case_gen;
       $fdisplay(file, "%h", {96{1'b1}});
       $fclose(file);
 
+      file = $fopen({folder, "/pictures.hex"}, "w");
+      foreach (pictures[k]) begin
+        $fdisplay(file, "%h", pictures[k]);
+      end
+      $fdisplay(file, "%h", {64{1'b1}});
+      $fclose(file);
+
+      file = $fopen({folder, "/errors.hex"}, "w");
+      $fdisplay(file, "%h", 32'(model.error_count));
+      $fclose(file);
+
       $display("%s: %0d beats, %0d pictures, %0d macroblocks, %0d writes, %0d stream errors, %0d memory words",
                name, stream.size(), model.picture_count, model.macroblock_count, model.writes.size(),
                model.error_count, words);
@@ -380,11 +399,12 @@ module rodna_case_gen;
       for (int x = 0; x < 6; x++) begin
         int corner_reach;
         corner_reach = 0;
+        // the first macroblock reads the corner that the I picture writes last
         if (x == 0 && y == 0) begin
-          corner_reach = -1;
+          corner_reach = 1;
         end
         if (x == 5 && y == 3) begin
-          corner_reach = 1;
+          corner_reach = -1;
         end
         if (corner_reach != 0) begin
           // whole region beyond the corner of the picture
@@ -397,7 +417,20 @@ module rodna_case_gen;
       end
     end
 
-    builder.random_picture(3, 3, 0, 2, 0, 1);
+    // and so does the B picture's first, backward from the P picture's last
+    builder.picture(3, 3, 0, 2, 0, 1);
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 6; x++) begin
+        if (x == 0 && y == 0) begin
+          builder.beat(KIND_MB, 0, builder.header_data(x, y, 0, 0, 1, 2, 0, 63));
+          builder.beat(KIND_VECTOR, 0, builder.vector_data(517, 389, 0));
+          builder.blocks(0, 63, x, y);
+        end else begin
+          builder.random_macroblock(x, y);
+        end
+      end
+    end
+
     builder.write_files({output_folder, "/mixed"});
   endfunction
 
@@ -564,8 +597,15 @@ module rodna_case_gen;
     builder.random_macroblock(0, 0);
     builder.random_macroblock(1, 1);
 
-    // the stream stops only after the last macroblock, which leaves every buffer idle
     builder.random_macroblock(3, 1);
+
+    // three I pictures and an empty one, so the next header must wait; the
+    // stream stops only after a last macroblock, which leaves every buffer idle
+    for (int n = 0; n < 3; n++) begin
+      builder.random_picture(3, 1, 0, n, 0, 0);
+    end
+    builder.picture(3, 1, 0, 3, 0, 0);
+    builder.random_picture(3, 1, 0, 0, 0, 0);
 
     builder.write_files({output_folder, "/malformed"});
   endfunction
