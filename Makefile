@@ -42,7 +42,7 @@ floorplan-check:
 early:
 	$(FLOW) early
 
-CI_STEPS = schedule model-check mutants xcheck place floorplan-check early
+CI_STEPS = schedule model-check mutants place xcheck floorplan-check early
 
 ci:
 	tclsh scripts/run_steps.tcl $(CI_STEPS)
