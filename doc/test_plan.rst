@@ -29,8 +29,13 @@ Bench runs
    * - ``mixed``
      - frame pictures of every coding and motion type, intra and skipped
        macroblocks, partial coded block patterns, vectors beyond every edge,
-       pictures back to back in different buffers
-     - every written word and its order
+       pictures back to back in different buffers, ``BUFFER_BASEn`` of the
+       last picture's destination and forward reference rewritten after its
+       header with macroblocks still queued, then the P picture before it sent
+       again into the moved buffers
+     - every written word and its order, the last picture writing and reading
+       the addresses sampled at its header, the later picture the new ones,
+       ``buffer_busy`` while the last picture is in the block
      - O2, O3, O5, S1, S5
    * - ``fields``
      - field pictures, field-organized blocks in frame pictures, 16x8 and dual
@@ -80,15 +85,24 @@ Bench runs
      - L1, L4, S6
    * - ``reset_fab``
      - fabric resets of the minimum length in mid traffic and during a refresh,
-       an AHB write in the first cycle after release
+       an AHB write in the first cycle after release, a long one in the middle
+       of a picture with the next picture header sent after it and no register
+       written again until that header is taken
      - that write takes effect, register reset values, nothing sent to the
-       core, decoding and pass-through undisturbed
+       core, both pictures written correctly from the core's own copy,
+       decoding and pass-through undisturbed
      - L3, L5, S3
    * - ``reset_all``
      - core, fabric and TAP resets at minimum length in each order and
-       together, from random clock phases, during a crossing register write
-     - the refresh after both releases, decoding resumes, BYPASS after
-       ``trst_n``
+       together, from random clock phases, during a crossing register write,
+       the core released while the fabric is held 40 to 80 cycles more, a
+       fabric reset 2, 4, 6, 8 and 10 ``clk_fab`` cycles after a core release
+       with other values left in the registers, the configuration written
+       again after each fabric reset
+     - the refresh after both releases, ``ed_ready`` low while the fabric is
+       held and raised within 4,000 cycles after the rewrite, the next
+       picture written correctly, at least one fabric reset before
+       ``ed_ready`` rose, BYPASS after ``trst_n``
      - S3
    * - ``xcheck``
      - reset, then the start of decoding
