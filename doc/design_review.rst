@@ -137,21 +137,25 @@ their stage. A run that does not exist yet is marked pending.
      - A refresh-needed level in the core, cleared only by a complete refresh
        and answered by the fabric after its own reset too. A fabric reset alone
        sends nothing.
-     - ``test=reset_all``, ``test=reset_fab``
+     - ``test=reset_all`` (fabric held past the core's release, and reset 2
+       to 10 ``clk_fab`` cycles into the refresh), ``test=reset_fab`` (fabric
+       alone in mid-picture)
    * - S4
      - ``scan_en`` was held by case analysis in every mode, so its change at the
        last shift edge was never timed.
      - serious
      - Capture mode leaves ``scan_en`` free with its input delay against
        ``test_clk``.
-     - pending: ``flow:signoff`` (capture mode)
+     - ``signoff --early`` in capture mode (constraints), pending:
+       ``flow:signoff`` (capture-mode slack)
    * - S5
      - New frame-buffer addresses written while earlier pictures are queued had
        no defined effect.
      - serious
      - The picture header names three of four buffers and samples their
        addresses, ``STATUS`` shows the buffers in use.
-     - ``test=mixed`` (pictures back to back), ``test=ahb``
+     - ``test=mixed`` (destination and reference bases rewritten while a
+       picture is queued), ``test=ahb``
    * - S6
      - After a core reset alone the coefficient stream can resume in the middle
        of a block and be misread.
