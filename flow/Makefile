@@ -9,7 +9,7 @@ STUBS := $(foreach stub,$(wildcard $(WORK)/stub/*.sv),$(if $(filter $(notdir $(s
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
   NUM_CORES=8 EXTRA_VERILOG_FILES="$(STUBS)"
 
-.PHONY: synth floorplan place repair check timing early clean
+.PHONY: synth floorplan place check timing image early clean
 
 synth:
 	$(ORFS) synth
@@ -23,12 +23,14 @@ place: floorplan
 check:
 	cd $(PROJECT) && ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-repair:
-	$(ORFS) place_repair_timing
-
 TIMING_STAGE ?= 3_place
 timing:
-	TIMING_STAGE=$(TIMING_STAGE) $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+	TIMING_STAGE=$(TIMING_STAGE) TIMING_TEXT=$(WORK)/place_timing.txt $(ORFS) run \
+	  RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+image:
+	RESULTS_DIR=$(RESULTS) IMAGE=$(WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash $(PROJECT)/flow/place_image.tcl
 
 early:
 	cd $(PROJECT) && signoff run signoff/rodna_dcd.toml --early $(RESULTS)/3_place.odb --out $(WORK)/early

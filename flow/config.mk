@@ -52,10 +52,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/taps.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+# the flow repairs timing only after the tree, so placement ends with a repair of its own
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair.tcl
+# the flow clears HOLD_SLACK_MARGIN in placement steps, so that repair reads a margin of its own
+export PLACE_HOLD_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 

@@ -155,5 +155,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$buffer findITerm X] connect $port_net
   puts "scan chain $chain: [llength $members] flops"
 }
-global_connect
 puts "scan stitch: [llength $core_flops] core, [llength $fabric_flops] fabric, [llength $left_out] left out, $lockups lockup latches"
+
+# tie cells, the scan ones included, shared by nearby loads
+source [file join [file dirname [info script]] ties.tcl]
+global_connect

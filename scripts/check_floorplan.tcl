@@ -126,6 +126,30 @@ if {$unplaced > 0} {
   pass "every instance is placed"
 }
 
+# shared tie cells within the library's fanout limit of 8
+set ties 0
+set overloaded 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  incr ties
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > 8} {
+      incr overloaded
+      if {$overloaded <= 10} {
+        fail "tie [$inst getName] drives $loads pins"
+      }
+    }
+  }
+}
+if {$overloaded} {
+  fail "$overloaded of $ties tie cells drive more than 8 pins"
+} else {
+  pass "$ties tie cells, none over 8 pins"
+}
+
 # macros: strip, orientation, grid, overlap and pin edge
 set grid [expr {round([[$block getTech] getManufacturingGrid])}]
 set rows [strip_rows]

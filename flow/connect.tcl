@@ -1,2 +1,0 @@
-# supplies of the cells that repair and scan added
-global_connect
