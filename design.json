@@ -56,7 +56,7 @@
       "+test=ahb",
       "+test=passthru",
       "+test=tap",
-      "+test=bist",
+      "+test=bist +sram_fault=cq_3",
       "+test=reset_core +seed=5",
       "+test=reset_fab +seed=7",
       "+test=reset_all +seed=11"

@@ -72,9 +72,14 @@ Bench runs
      -
    * - ``bist``
      - BIST_START in the middle of decoding, BIST_STATUS reads over the TAP and
-       AHB-Lite, a second BIST_START while running, core reset afterwards
+       AHB-Lite, a second BIST_START while running, then a second BIST with
+       ``+sram_fault=cq_3``, in which the macro models of
+       ``tb/sram_fault_256x*.sv`` read data bit 0 of ``cq_3`` stuck at 0 on the
+       BIST port from its second session on, core reset afterwards
      - input and requests stop, outstanding answers taken, ``running`` and
-       ``done``, no fail bit, decoding resumes with the restored configuration
+       ``done``, no fail bit after the first BIST, ``done``, ``fail`` and
+       ``macro_fail`` bit 9 alone after the second, decoding resumes with the
+       restored configuration
      - L2, L4
    * - ``reset_core``
      - core resets of the minimum length and longer in mid traffic, with reads
