@@ -17,7 +17,7 @@ routing, GDS and the sign-off run are not done yet.
 ## Targets and results
 
 Figures come from the placed run place-2 (RTL of commit 7c0fd87, flow of
-commit eb56b68, `runs/place_2.rst`) and from the testbench at commit 289441e.
+commit eb56b68, `runs/place_2.rst`) and from the testbench at commit 1bdc3e1.
 Timing is at the slow corner (1.08 V, 125 C) with placement parasitics and
 ideal clocks.
 
@@ -33,8 +33,8 @@ ideal clocks.
 | outline | 1.6:1 at 52% starting utilization | core 1.6:1, die 2604 x 1637 um, 54.6% placed | place-2 |
 | pin edges, layers, macros, ties | as specified | `check_floorplan.tcl` passes | place-2 |
 | constraints | budgets, uncertainty, derates by mode | `signoff --early`: lock, sdc, constrained, exceptions pass | place-2 |
-| testbench | every run passes | 12 of 12 runs, 15.6 s | bench at 289441e |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | `make mutants` |
+| testbench | every run passes | 12 of 12 runs, 22.6 s of simulation | bench at 1bdc3e1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make mutants` at 1bdc3e1 |
 | scan chains | 8 within 1% | 8 stitched, not yet shifted in simulation | place-2 |
 | static IR drop | 2% at 1.25 times decode power | not run | |
 | hold buffers | under 10% of cell area | not measured (no clock tree yet) | |
@@ -49,15 +49,17 @@ Closed in this pass:
 - the whole RTL with all 13 macros at their planned sizes, wrappers for every
   kit cell, memory BIST with one collar per macro and the TAP
 - the testbench: all 12 runs pass, including malformed streams, each reset
-  alone and together, TAP-driven BIST and the review cases
+  alone and together, TAP-driven BIST with a faulty macro model that BIST
+  reports, and the review cases; mutants meet both bars
 - the flow through placement at 137 MHz within 1.2% of the period, with scan
   flops, eight chains, shared tie cells and the power grid with six TopMetal2
   taps a rail
 
 Open:
-- mutants: 25 of 30 over all modules against 26 (`signoff/pending`); the five
-  survivors change no output that a run reaches, and a BIST run on a faulty
-  macro model is the test still to add
+- four mutants over all modules and four in control logic survive (the bars
+  allow for them): the TAP bypass capture, the window-fetch chroma summary,
+  the intake's picture dependence, a writer capture, a collar's BIST enable in
+  reset and the BIST-active flag; each still wants a better test
 - the placed clock is 88 ps short in the lanes' multiply stage
 - the cell count is 45,039 before placement against the planned 31,000; the
   specification records the corrected size
