@@ -403,6 +403,142 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# scan chains: eight, from scan_in to scan_out, lengths within 1%, a lockup
+# latch where a chain leaves the core tree, no TAP flop or synchronizer first stage
+# repair may put buffers, delay cells or inverter pairs on a scan connection
+proc scan_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
+      lappend found $iterm
+    } elseif {$depth < 16 && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_next {net} {
+  return [lindex [scan_loads $net 0] 0]
+}
+
+# whether a net reaches a port's net directly or through buffers
+proc scan_reaches {net target {depth 0}} {
+  if {$net eq $target} {
+    return 1
+  }
+  if {$depth > 16} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_reaches [$output getNet] $target [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# the clock tree a register hangs on: core or fabric, traced back through gates
+proc scan_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return other
+    }
+    if {[string match u_core_clock_mux* [$driver getName]]} {
+      return core
+    }
+    if {[string match u_fab_clock_mux* [$driver getName]]} {
+      return fabric
+    }
+    set next "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return other
+}
+
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set flops 0
+  set latches 0
+  set broken ""
+  set visited [dict create]
+  set previous_domain ""
+  set latched 0
+  while {$net ne "NULL"} {
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {[scan_reaches $net [$out getNet]]} break
+    set iterm [scan_next $net]
+    if {$iterm eq ""} {
+      set broken "ends on net [$net getName] before scan_out\[$chain\]"
+      break
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $visited [$inst getName]]} {
+      set broken "loops at [$inst getName]"
+      break
+    }
+    dict set visited [$inst getName] 1
+    if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+      incr latches
+      set latched 1
+    } else {
+      incr flops
+      set domain [scan_domain $inst]
+      if {$previous_domain ne "" && $domain ne $previous_domain && !$latched} {
+        fail "scan chain $chain passes from the $previous_domain tree to the $domain tree at [$inst getName] without a lockup latch"
+      }
+      set previous_domain $domain
+      set latched 0
+      if {[string match u_tap.* [$inst getName]] || [string match *stage1* [$inst getName]]} {
+        fail "scan chain $chain holds [$inst getName]"
+      }
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$broken ne ""} {
+    fail "scan chain $chain $broken"
+  } elseif {$net eq "NULL"} {
+    fail "scan chain $chain is open"
+  } else {
+    pass "scan chain $chain: $flops flops, $latches lockup latches"
+  }
+  lappend lengths $flops
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$shortest == 0 || $longest > 1.01 * $shortest} {
+  fail "scan chain lengths $shortest to $longest are not within 1%"
+} else {
+  pass "scan chain lengths $shortest to $longest, within 1%"
+}
+
 # every SDC, each in a session of its own
 foreach sdc {constraints/rodna_dcd.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc} {
   set status [catch {exec env CHECK_SDC=$sdc ODB=$::env(ODB) openroad -exit -no_init -no_splash [info script] 2>@1} output]

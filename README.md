@@ -35,7 +35,7 @@ ideal clocks.
 | constraints | budgets, uncertainty, derates by mode | `signoff --early`: lock, sdc, constrained, exceptions pass | place-2 |
 | testbench | every run passes | 12 of 12 runs, 22.6 s of simulation | bench at 1bdc3e1 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make mutants` at 1bdc3e1 |
-| scan chains | 8 within 1% | 8 stitched, not yet shifted in simulation | place-2 |
+| scan chains | 8 within 1%, lockup latch between trees | 8 chains of 1,296 to 1,297 flops, one lockup latch, held by `check_floorplan.tcl`; not yet shifted in simulation | place-2 |
 | static IR drop | 2% at 1.25 times decode power | not run | |
 | hold buffers | under 10% of cell area | not measured (no clock tree yet) | |
 
