@@ -57,9 +57,10 @@ Closed in this pass:
 
 Open:
 - four mutants over all modules and four in control logic survive (the bars
-  allow for them): the TAP bypass capture, the window-fetch chroma summary,
-  the intake's picture dependence, a writer capture, a collar's BIST enable in
-  reset and the BIST-active flag; each still wants a better test
+  allow for them): the TAP bypass capture, the window-fetch chroma summary and
+  row base, the intake's picture dependence, a writer data capture, a
+  collar's BIST enable in reset, the BIST-active flag and a wrapper's
+  functional block; each still wants a better test
 - the placed clock is 88 ps short in the lanes' multiply stage
 - the cell count is 45,039 before placement against the planned 31,000; the
   specification records the corrected size
