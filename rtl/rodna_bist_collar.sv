@@ -64,7 +64,14 @@ module rodna_bist_collar #(
     .clk_gated (gated_clk)
   );
 
-  assign bist_clk = gated_clk;
+  // the macro has a gate of its own, so that its BIST clock can be taken from
+  // the tree ahead of the collar's registers
+  rodna_clock_gate u_macro_clock_gate (
+    .clk (clk),
+    .enable (gate_enable),
+    .test_enable (scan_en),
+    .clk_gated (bist_clk)
+  );
 
   // command
   logic pattern_even_q;
