@@ -198,8 +198,13 @@ The three functional clocks are asynchronous to each other.
 
 The core reset is synchronized by two ``clk_core`` stages and the lengths above
 cover the synchronizers, the handshakes between domains and the in-reset flag
-that each side sends the other. During a core reset ``ed_ready``,
-``mr_req_valid``, ``mr_rsp_ready`` and ``mw_valid`` are low. During a fabric
+that each side sends the other. From the fourth ``clk_core`` edge after
+``rst_core_n`` falls until the reset ends, ``ed_ready``, ``mr_req_valid``,
+``mr_rsp_ready`` and ``mw_valid`` are low. Before that edge they can hold any
+value. The memory controller ignores them because it shares the core reset,
+and a beat that the entropy decoder sends in those cycles belongs to the
+interrupted picture, which the intake discards after the reset in any case.
+During a fabric
 reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the slave takes
 its first transfer in the first cycle after ``rst_fab_n`` rises. The
 pass-through stages have no reset.
