@@ -2,7 +2,7 @@ SIGNOFF_CONFIG = signoff/rodna_dcd.toml
 FLOW = $(MAKE) -f flow/Makefile
 PLACED = build/flow/results/ihp-sg13g2/rodna_dcd/base/3_place.odb
 
-.PHONY: all tables cases schedule model-check bench mutants xcheck synth floorplan place floorplan-check early ci clean
+.PHONY: all tables cases schedule model-check bench mutants xcheck synth floorplan place cts grt route final floorplan-check early ci signoff sign-off-run clean
 
 all: place
 
@@ -32,8 +32,8 @@ mutants:
 xcheck:
 	tclsh scripts/xcheck.tcl
 
-# flow through placement
-synth floorplan place:
+# flow
+synth floorplan place cts grt route final:
 	$(FLOW) $@
 
 floorplan-check:
@@ -42,10 +42,21 @@ floorplan-check:
 early:
 	$(FLOW) early
 
-CI_STEPS = schedule model-check mutants place xcheck floorplan-check early
+CI_STEPS = schedule model-check mutants coverage place xcheck floorplan-check early
+
+# the whole design to GDS, then sign-off and the project's own checks on the final database
+SIGNOFF_STEPS = schedule model-check final sign-off-run scan-shift phys-checks
+
+signoff:
+	tclsh scripts/run_steps.tcl $(SIGNOFF_STEPS)
+
+sign-off-run:
+	signoff run $(SIGNOFF_CONFIG)
 
 ci:
 	tclsh scripts/run_steps.tcl $(CI_STEPS)
+
+include $(wildcard mk/*.mk)
 
 clean:
 	rm -rf build/signoff build/schedule

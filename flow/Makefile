@@ -1,5 +1,5 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-WORK := $(PROJECT)/build/flow
+WORK ?= $(PROJECT)/build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/rodna_dcd/base
 
 # stand-ins for units not yet in rtl/, kept in the build folder only
@@ -9,16 +9,44 @@ STUBS := $(foreach stub,$(wildcard $(WORK)/stub/*.sv),$(if $(filter $(notdir $(s
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
   NUM_CORES=8 EXTRA_VERILOG_FILES="$(STUBS)"
 
-.PHONY: synth floorplan place check timing image early clean
+STAMPS = tclsh $(PROJECT)/scripts/stage_stamps.tcl
+
+.PHONY: synth floorplan place cts grt route final check timing image early clean
 
 synth:
+	$(STAMPS) check $(WORK)
 	$(ORFS) synth
+	$(STAMPS) record $(WORK)
 
 floorplan: synth
+	$(STAMPS) check $(WORK)
 	$(ORFS) floorplan
+	$(STAMPS) record $(WORK)
 
 place: floorplan
+	$(STAMPS) check $(WORK)
 	$(ORFS) place
+	$(STAMPS) record $(WORK)
+
+cts: place
+	$(STAMPS) check $(WORK)
+	$(ORFS) cts
+	$(STAMPS) record $(WORK)
+
+grt: cts
+	$(STAMPS) check $(WORK)
+	$(ORFS) grt
+	$(STAMPS) record $(WORK)
+
+route: grt
+	$(STAMPS) check $(WORK)
+	$(ORFS) route
+	$(STAMPS) record $(WORK)
+
+final: route
+	$(STAMPS) check $(WORK)
+	$(ORFS) finish
+	$(STAMPS) record $(WORK)
 
 check:
 	cd $(PROJECT) && ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

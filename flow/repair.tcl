@@ -27,8 +27,8 @@ if {[llength $chained]} {
   repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
 }
 
-repair_timing_helper -hold -hold_margin $::env(PLACE_HOLD_MARGIN)
-
+# hold waits for the tree: with ideal clocks every macro input would get a full
+# nanosecond of delay cells that the early SRAM clocks make unnecessary
 detailed_placement
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."

@@ -1,10 +1,13 @@
 include = "signoff/rodna_dcd.limits.toml"
 design = "design.json"
 
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rodna_dcd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rodna_dcd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rodna_dcd/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/rodna_dcd/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/rodna_dcd/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/rodna_dcd/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -33,6 +36,14 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# the six TopMetal2 taps of each rail, three north and three south, at their centres
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 434.007, 5.12], ["TopMetal2", 1301.76, 5.12], ["TopMetal2", 2169.513, 5.12],
+  ["TopMetal2", 434.007, 1631.62], ["TopMetal2", 1301.76, 1631.62], ["TopMetal2", 2169.513, 1631.62]]
+sources.VSS = [["TopMetal2", 434.007, 11.12], ["TopMetal2", 1301.76, 11.12], ["TopMetal2", 2169.513, 11.12],
+  ["TopMetal2", 434.007, 1625.62], ["TopMetal2", 1301.76, 1625.62], ["TopMetal2", 2169.513, 1625.62]]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,93 @@
+# Make judges the flow's stages by file dates, which a checkout or a copied
+# build folder changes without changing content, and it doesn't see the hooks.
+# Each stage is keyed on the content of its inputs instead.
+set root [file dirname [file dirname [file normalize [info script]]]]
+lassign $argv action work
+set results [file join $work results ihp-sg13g2 rodna_dcd base]
+set stamps [file join $work stamps]
+
+proc glob_in {folder patterns} {
+  global root
+  set found {}
+  foreach pattern $patterns {
+    lappend found {*}[glob -nocomplain -directory [file join $root $folder] $pattern]
+  }
+  return [lsort $found]
+}
+
+# stages in order, each with the results it makes and the files it reads beyond
+# the stages before it
+set stages {
+  synth 1_synth.odb {1_*} {rtl *.sv constraints * flow {config.mk core_size.tcl}}
+  floorplan 2_floorplan.odb {2_*} {flow {geometry.tcl tracks.tcl fastroute.tcl preserve.tcl pins.tcl macros.tcl scan.tcl pdn.tcl taps.tcl}}
+  place 3_place.odb {3_*} {flow {stitch.tcl ties.tcl repair.tcl}}
+  cts 4_cts.odb {4_*} {flow {sram_clocks_detach.tcl post_cts.tcl}}
+  grt 5_1_grt.odb {5_1_* route.guide} {flow {pre_global_route.tcl macro_antennas.tcl}}
+  route 5_route.odb {5_2_* 5_3_* 5_route*} {}
+  final 6_final.odb {6_*} {}
+}
+
+proc digest {files} {
+  if {![llength $files]} {
+    return none
+  }
+  return [lindex [exec sha256sum {*}$files | sha256sum] 0]
+}
+
+proc stage_files {patterns} {
+  global results
+  set found {}
+  foreach pattern $patterns {
+    lappend found {*}[glob -nocomplain -directory $results $pattern]
+  }
+  return $found
+}
+
+# each stage's key covers its own inputs and the key of the stage before
+set key ""
+set changed 0
+set moment [clock seconds]
+foreach {stage done outputs inputs} $stages {
+  set files {}
+  foreach {folder patterns} $inputs {
+    lappend files {*}[glob_in $folder $patterns]
+  }
+  set key [digest $files]-$key
+  set key [lindex [exec sha256sum << $key] 0]
+  set stamp [file join $stamps $stage]
+  set made [stage_files $outputs]
+  set complete [file exists [file join $results $done]]
+  switch $action {
+    check {
+      set recorded ""
+      if {[file exists $stamp]} {
+        set handle [open $stamp]
+        set recorded [string trim [read $handle]]
+        close $handle
+      }
+      if {!$changed && $complete && $recorded eq $key} {
+        incr moment
+        foreach file $made {
+          file mtime $file $moment
+        }
+        puts "stage $stage: current"
+      } else {
+        set changed 1
+        file delete -force {*}$made
+        file delete -force $stamp
+        puts "stage $stage: to run"
+      }
+    }
+    record {
+      if {$complete} {
+        file mkdir $stamps
+        set handle [open $stamp w]
+        puts $handle $key
+        close $handle
+      }
+    }
+    default {
+      error "usage: stage_stamps.tcl check|record WORK"
+    }
+  }
+}
