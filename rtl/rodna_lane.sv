@@ -94,9 +94,8 @@ module rodna_lane #(
     operand_first <= first;
   end
 
-  // six partial products
-  logic [5:0][27:0] partial;
-  logic [27:0] product_next;
+  // six partial products and the negation bits
+  logic [6:0][27:0] addend;
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
@@ -108,9 +107,34 @@ module rodna_lane #(
       if (two[g]) begin
         magnitude = {operand, 1'b0};
       end
-      partial[g] = 28'(signed'(negate[g] ? ~magnitude : magnitude)) << (2 * g);
+      addend[g] = 28'(signed'(negate[g] ? ~magnitude : magnitude)) << (2 * g);
     end
-    product_next = partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + partial[5] + {17'd0, negate[5], 1'b0, negate[4], 1'b0, negate[3], 1'b0, negate[2], 1'b0, negate[1], 1'b0, negate[0]};
+    addend[6] = {17'd0, negate[5], 1'b0, negate[4], 1'b0, negate[3], 1'b0, negate[2], 1'b0, negate[1], 1'b0, negate[0]};
+  end
+
+  // Synthesis chains the seven addends through six carry-propagate adders,
+  // which missed the clock at the slow corner. Four levels of carry-save
+  // adders leave one carry-propagate adder.
+  function automatic logic [1:0][27:0] compress(input logic [27:0] a, input logic [27:0] b,
+                                                input logic [27:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [1:0][27:0] level_one_a;
+  logic [1:0][27:0] level_one_b;
+  logic [1:0][27:0] level_two;
+  logic [1:0][27:0] level_three;
+  logic [1:0][27:0] level_four;
+  logic [27:0] product_next;
+
+  always_comb begin
+    level_one_a = compress(addend[0], addend[1], addend[2]);
+    level_one_b = compress(addend[3], addend[4], addend[5]);
+    level_two = compress(level_one_a[0], level_one_a[1], level_one_b[0]);
+    level_three = compress(level_two[0], level_two[1], level_one_b[1]);
+    level_four = compress(level_three[0], level_three[1], addend[6]);
+    product_next = level_four[0] + level_four[1];
   end
 
   always_ff @(posedge lane_clk) begin
