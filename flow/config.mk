@@ -22,6 +22,7 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
+export SKIP_REPORT_METRICS = 1
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -50,32 +51,5 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/taps.tcl
 
-# placement
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
-# the flow repairs timing only after the tree, so placement ends with a repair of its own
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair.tcl
-export SKIP_REPORT_METRICS = 1
-
-# clock trees: the kit's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 100
-# the SRAM clock pins leave the tree before it is built and get an early branch after it
-export PRE_CTS_TCL = $(FLOW_DIR)/sram_clocks_detach.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export RODNA_SDC = $(RODNA_ROOT)/constraints/rodna_dcd.sdc
-export HOLD_SLACK_MARGIN = 0.05
-# the SRAM clock pins lead the registers' mean by this much at the slow corner
-export SRAM_CLOCK_LEAD = 0.525
-
-# routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# fill without decap cells
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# stage settings, each keyed with its stage's hooks
+include $(FLOW_DIR)/place.mk $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk

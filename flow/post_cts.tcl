@@ -129,6 +129,10 @@ for {set round 0} {$round < 8} {incr round} {
 global_connect
 puts "sram clocks: register mean [format %.3f $mean] ns at the slow corner, $added trim buffers"
 
+foreach inst $::clock_muxes {
+  $inst setDoNotTouch true
+}
+
 # constraints again with the tree built, then timing repair at both corners
 set ::clock_tree_built 1
 source $::env(RODNA_SDC)

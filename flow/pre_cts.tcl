@@ -19,3 +19,13 @@ puts "sram clocks: [llength $::sram_clock_pins] pins taken off the tree"
 if {[llength $::sram_clock_pins] != 26} {
   error "expected the A_CLK pins and macro clock gates of 13 SRAMs"
 }
+
+# the tree builder buffers the multiplexers' inputs, which dont_touch forbids;
+# the multiplexers are kept again once the tree is built
+set ::clock_muxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_*_clock_mux?u_cell [$inst getName]]} {
+    $inst setDoNotTouch false
+    lappend ::clock_muxes $inst
+  }
+}
