@@ -2,17 +2,16 @@
 # that cross their edge. A diode goes beside each macro input and beside each
 # gate that a macro output drives.
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diodes 0
 
 proc add_diode {iterm} {
-  global block diode_master diodes
   lassign [$iterm getAvgXY] found x y
-  set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master macro_diode_$::diodes]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$iterm getNet]
-  incr diodes
+  incr ::diodes
 }
 
 foreach inst [$block getInsts] {
@@ -31,7 +30,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "macro antennas: $diodes diodes"
+puts "macro antennas: $::diodes diodes"
 
 global_connect
 detailed_placement

@@ -1,4 +1,4 @@
-source /opt/signoff/sdc.tcl
+uplevel #0 {source /opt/signoff/sdc.tcl}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -36,23 +36,23 @@ proc register_mean {} {
 
 # the macros with their two clock pins: A_CLK, and the CLK of the gate that drives A_BIST_CLK
 set root_net ""
-set macros {}
+set ::sram_macros {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
   if {$pin eq "A_CLK"} {
     set root_net [$block findNet $net_name]
-    dict set macros $inst_name clock [$inst findITerm A_CLK]
+    dict set ::sram_macros $inst_name clock [$inst findITerm A_CLK]
   } else {
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "A_BIST_CLK"} {
-        dict set macros [[$iterm getInst] getName] gate [$inst findITerm CLK]
+        dict set ::sram_macros [[$iterm getInst] getName] gate [$inst findITerm CLK]
       }
     }
   }
 }
-if {[dict size $macros] != 13} {
-  error "sram clocks: [dict size $macros] macros found with both clock pins"
+if {[dict size $::sram_macros] != 13} {
+  error "sram clocks: [dict size $::sram_macros] macros found with both clock pins"
 }
 set root_driver ""
 foreach iterm [$root_net getITerms] {
@@ -64,28 +64,52 @@ if {![string match u_core_clock_mux?u_cell [$root_driver getName]]} {
   error "sram clocks: [$root_net getName] is not the core clock multiplexer's output"
 }
 
-# early branch: a root buffer beside the multiplexer, one buffer for each
-# side's strip of macros, and one beside each macro's clock pins
+# early branch: a root buffer beside the multiplexer, a trunk with a repeater
+# every 400 um to each side's strip of macros, and a buffer beside each
+# macro's clock pins
 set sram_root_net [clock_net sram_clock_root]
-add_buffer sg13g2_buf_16 sram_clock_root_buffer [[$root_driver getLocation]] $root_net $sram_root_net
+set root_location [$root_driver getLocation]
+add_buffer sg13g2_buf_16 sram_clock_root_buffer $root_location $root_net $sram_root_net
 set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-dict for {name pins} $macros {
+dict for {name pins} $::sram_macros {
   lassign [pin_location [dict get $pins clock]] x y
   dict lappend sides [expr {$x < $die_center ? "west" : "east"}] $name
 }
+set spacing [expr {400 * $dbu}]
 dict for {side names} $sides {
   set xs {}
   set ys {}
   foreach name $names {
-    lassign [pin_location [dict get $macros $name clock]] x y
+    lassign [pin_location [dict get $::sram_macros $name clock]] x y
     lappend xs $x
     lappend ys $y
   }
-  set center [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  # repeaters down from the root, then across to the strip
+  lassign $root_location root_x root_y
+  set corners [list [list $root_x $root_y] [list $root_x $center_y] [list $center_x $center_y]]
+  set input $sram_root_net
+  set stage 0
+  foreach {from to} {0 1 1 2} {
+    lassign [lindex $corners $from] x0 y0
+    lassign [lindex $corners $to] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int($length / $spacing)}]
+    for {set i 1} {$i <= $count} {incr i} {
+      set share [expr {double($i) / ($count + 1)}]
+      set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+      set output [clock_net sram_clock_${side}_trunk_$stage]
+      add_buffer sg13g2_buf_8 sram_clock_${side}_trunk_${stage}_buffer $location $input $output
+      set input $output
+      incr stage
+    }
+  }
   set side_net [clock_net sram_clock_$side]
-  add_buffer sg13g2_buf_16 sram_clock_${side}_buffer $center $sram_root_net $side_net
+  set side_buffer($side) [add_buffer sg13g2_buf_16 sram_clock_${side}_buffer [list $center_x $center_y] $input $side_net]
   foreach name $names {
-    set pins [dict get $macros $name]
+    set pins [dict get $::sram_macros $name]
     set leaf_net [clock_net sram_clock_[string map {. _ / _} $name]]
     add_buffer sg13g2_buf_4 sram_clock_[string map {. _ / _} $name]_buffer \
       [pin_location [dict get $pins clock]] $side_net $leaf_net
@@ -96,29 +120,53 @@ dict for {side names} $sides {
 }
 global_connect
 
-# tune each pin's lead over the registers' mean arrival to the aim, with buffers
-# in front of a pin that is too early
+# Each pin's lead over the registers' mean arrival is brought to the aim with
+# buffers: first in front of a side's buffer while every pin of that side is
+# early, then in front of single pins.
 foreach clock [sta::all_clocks] {
   sta::set_propagated_clock $clock
 }
 set aim $::env(SRAM_CLOCK_LEAD)
 set added 0
-for {set round 0} {$round < 8} {incr round} {
+
+proc delay_pin {iterm name} {
+  set input [$iterm getNet]
+  set delayed [clock_net $name]
+  $iterm disconnect
+  $iterm connect $delayed
+  add_buffer sg13g2_buf_2 ${name}_buffer [pin_location $iterm] $input $delayed
+}
+
+proc measure_leads {round} {
   estimate_parasitics -placement
-  set mean [register_mean]
+  set ::sram_mean [register_mean]
+  dict for {name pins} $::sram_macros {
+    set ::sram_lead($name,clock) [expr {$::sram_mean - [arrival $name/A_CLK]}]
+    set ::sram_lead($name,gate) [expr {$::sram_mean - [arrival $name/A_BIST_CLK]}]
+    puts [format "sram clock lead, round %d: %s A_CLK %.3f A_BIST_CLK %.3f ns" $round $name $::sram_lead($name,clock) $::sram_lead($name,gate)]
+  }
+}
+
+for {set round 0} {$round < 24} {incr round} {
+  measure_leads $round
   set changed 0
-  dict for {name pins} $macros {
-    set lead(clock) [expr {$mean - [arrival $name/A_CLK]}]
-    set lead(gate) [expr {$mean - [arrival $name/A_BIST_CLK]}]
-    puts [format "sram clock lead, round %d: %s A_CLK %.3f A_BIST_CLK %.3f ns" $round $name $lead(clock) $lead(gate)]
+  dict for {side names} $sides {
+    set least [tcl::mathfunc::min {*}[lmap name $names {expr {min($::sram_lead($name,clock), $::sram_lead($name,gate))}}]]
+    if {$least > $aim + 0.05} {
+      delay_pin [$side_buffer($side) findITerm A] sram_clock_${side}_trim_$round
+      incr changed
+      incr added
+    }
+  }
+  if {!$changed} break
+}
+for {set round 24} {$round < 30} {incr round} {
+  measure_leads $round
+  set changed 0
+  dict for {name pins} $::sram_macros {
     foreach pin {clock gate} {
-      if {$lead($pin) > $aim + 0.04} {
-        set iterm [dict get $pins $pin]
-        set input [$iterm getNet]
-        set delayed [clock_net [$input getName]_d$round]
-        $iterm disconnect
-        $iterm connect $delayed
-        add_buffer sg13g2_buf_1 [$delayed getName]_buffer [pin_location $iterm] $input $delayed
+      if {$::sram_lead($name,$pin) > $aim + 0.04} {
+        delay_pin [dict get $pins $pin] sram_clock_[string map {. _ / _} $name]_${pin}_trim_$round
         incr changed
         incr added
       }
@@ -127,15 +175,16 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$changed} break
 }
 global_connect
-puts "sram clocks: register mean [format %.3f $mean] ns at the slow corner, $added trim buffers"
+puts "sram clocks: register mean [format %.3f $::sram_mean] ns at the slow corner, $added trim buffers"
 
 foreach inst $::clock_muxes {
   $inst setDoNotTouch true
 }
 
 # constraints again with the tree built, then timing repair at both corners
+# (at global level, since the flow sources this file inside a procedure)
 set ::clock_tree_built 1
-source $::env(RODNA_SDC)
+uplevel #0 [list source $::env(RODNA_SDC)]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
