@@ -599,6 +599,30 @@ module rodna_case_gen;
 
     builder.random_macroblock(3, 1);
 
+    // headers in the middle of a block and between the blocks of an intra
+    // macroblock, after a P macroblock with no direction and no blocks
+    builder.picture(3, 2, 0, 0, 3, 0);
+    builder.inter_macroblock(0, 0, 0, 0, 0, 0, 0);
+    builder.beat(KIND_MB, 0, builder.header_data(1, 0, 0, 1, 0, 2, 0, 63));
+    builder.vector(0);
+    builder.random_corner(0, 0, corner);
+    builder.coefficient_block(corner, 15, 1);
+    builder.random_corner(0, 0, corner);
+    builder.coefficient_beats(corner, 0, 2, 0);
+    builder.beat(KIND_MB, 0, builder.header_data(2, 0, 1, 0, 0, 0, 0, 0));
+    for (int block = 0; block < 2; block++) begin
+      builder.random_corner(1, 120, corner);
+      builder.coefficient_block(corner, 15, 1);
+    end
+    builder.random_corner(1, 120, corner);
+    builder.coefficient_beats(corner, 0, 4, 0);
+    builder.beat(KIND_MB, 0, builder.header_data(3, 0, 1, 0, 0, 0, 0, 0));
+    for (int block = 0; block < 3; block++) begin
+      builder.random_corner(1, 120, corner);
+      builder.coefficient_block(corner, 15, 1);
+    end
+    builder.random_macroblock(3, 1);
+
     // three I pictures and an empty one, so the next header must wait; the
     // stream stops only after a last macroblock, which leaves every buffer idle
     for (int n = 0; n < 3; n++) begin

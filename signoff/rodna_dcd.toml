@@ -1,12 +1,13 @@
-include = "signoff/rodna_dcd.limits.toml"
+include = ["signoff/rodna_dcd.limits.toml", "signoff/rodna_dcd.crossings.toml"]
 design = "design.json"
 
 [vars]
 work = "build/flow"
+final = "6_final"
 
 [files]
 synth = "$work/results/ihp-sg13g2/rodna_dcd/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/rodna_dcd/base/6_final.odb"
+odb = "$work/results/ihp-sg13g2/rodna_dcd/base/$final.odb"
 gds = "$work/results/ihp-sg13g2/rodna_dcd/base/6_final.gds"
 
 [[macro]]
@@ -50,3 +51,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after synthesis, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[coverage.exclude]]
+module = "rodna_intake"
+text = ["end else if (pictures != 3'd4) begin"]
+reason = "ed_ready counts the contexts in use together with every picture header already in the input buffer, so a valid header never reaches the head of the buffer while four pictures are in the block and the else arm cannot be taken"
+
+[[coverage.exclude]]
+module = "rodna_output_writer"
+text = ["default: state <= IDLE;"]
+reason = "the writer state has nine codes in four bits; the other seven are never entered from reset"
+
+[[coverage.exclude]]
+module = "rodna_pred_array"
+text = ["if (!freeze) begin"]
+reason = "freeze needs a block's output rows still in the staging rows when the next block's column wave is chosen; the schedule ends each column pass three waves before the next one starts, and out_ready only falls for a tag whose earlier macroblock is still staged, which the sequencer's limit of eight macroblocks in flight rules out"
