@@ -556,7 +556,9 @@ outside the Shift states. Data registers shift least significant bit first.
 ``macro_fail`` bit n belongs to macro n in this order: ``wc_y0_f``,
 ``wc_y1_f``, ``wc_c_f``, ``wc_y0_b``, ``wc_y1_b``, ``wc_c_b``, ``cq_0``,
 ``cq_1``, ``cq_2``, ``cq_3``, ``hv``, ``os_0``, ``os_1``. ``fail`` is their
-OR.
+OR. ``done`` and ``running`` reach the TAP through synchronizers, and
+``fail`` and ``macro_fail`` read as zero until ``done`` has arrived, so a
+captured word never mixes bits from before and after the end of a run.
 
 Entering or leaving CHAIN switches the clock trees without glitch protection,
 so the test program resets both domains after leaving it.

@@ -107,17 +107,30 @@ module rodna_tap
     end
   end
 
-  // status from the core domain
+  // Status from the core domain. done and running cross through their own
+  // synchronizers. The fail bits are settled a core cycle before done rises
+  // and hold until the next core reset, so they are taken only once done has
+  // arrived here, which keeps the captured word coherent.
+  logic done_tck;
+  logic running_tck;
   logic [15:0] status_tck;
 
-  for (genvar i = 0; i < 16; i++) begin : g_status_sync
-    rodna_sync u_sync (
-      .clk (tck),
-      .rst_n (1'b1),
-      .d (bist_status[i]),
-      .q (status_tck[i])
-    );
-  end
+  rodna_sync u_done_sync (
+    .clk (tck),
+    .rst_n (1'b1),
+    .d (bist_status.done),
+    .q (done_tck)
+  );
+
+  rodna_sync u_running_sync (
+    .clk (tck),
+    .rst_n (1'b1),
+    .d (bist_status.running),
+    .q (running_tck)
+  );
+
+  assign status_tck = {done_tck, done_tck && bist_status.fail, running_tck,
+                       done_tck ? bist_status.macro_fail : 13'd0};
 
   // data registers
   logic status_select;

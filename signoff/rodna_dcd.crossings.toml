@@ -98,5 +98,10 @@ reason = "the BIST_START level from the TAP passes u_mbist.u_start_sync, and the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_mbist.running", "u_mbist.fail_any", "u_mbist.fail_q"]
-reason = "each BIST status bit has its own rodna_sync in the TAP. The word is read once done is set, which the controller raises a cycle after the last fail update, and it then holds until the next run or core reset"
+from = ["u_mbist.done", "u_mbist.running"]
+reason = "done and running each pass a rodna_sync in the TAP before the status register captures them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_any", "u_mbist.fail_q"]
+reason = "the fail bits settle a core cycle before done rises and hold until the next core reset, and the TAP takes them only while its synchronized done is set"
