@@ -2,6 +2,8 @@
 set ::macro_height 118.78
 set ::row_height 3.78
 set ::site_width 0.48
+# the channel between facing macros carries every signal of both macros to the mouth
+set ::channel_height 90.0
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
@@ -13,8 +15,8 @@ proc snap_down {value step} {
 
 # rows above the core's south edge: lower macro of each pair, bus channel and hv
 proc strip_rows {} {
-  set pair_step [snap_up [expr {2 * $::macro_height + 70.0}] $::row_height]
-  set inner [snap_up [expr {$::macro_height + 70.0}] $::row_height]
+  set pair_step [snap_up [expr {2 * $::macro_height + $::channel_height}] $::row_height]
+  set inner [snap_up [expr {$::macro_height + $::channel_height}] $::row_height]
   set bus_bottom [expr {$pair_step + $inner + $::macro_height}]
   set third [snap_up [expr {$bus_bottom + 50.0}] $::row_height]
   set hv [snap_up [expr {$third + $inner + $::macro_height}] $::row_height]

@@ -17,9 +17,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Metal5 across each macro's Metal4 supply pins, joined to the TopMetal1 straps above
+# Metal5 across each macro's Metal4 supply pins, joined to the TopMetal1 straps above.
+# The pitch leaves most of Metal5 over the macros to signals leaving the channels.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-add_pdn_stripe -grid macros -layer Metal5 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -spacing 2.4 -pitch 40.0 -offset 4.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 

@@ -22,18 +22,6 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# arrival of the rising clock_core edge at a pin, at the slow corner, in ns
-proc arrival {pin} {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  return [expr {[dict get $times clk_core slow] * 1e9}]
-}
-
-proc register_mean {} {
-  lassign [::clock_arrival::measure clk_core] name pins means
-  return [expr {[dict get $means slow] * 1e9}]
-}
-
 # the macros with their two clock pins: A_CLK, and the CLK of the gate that drives A_BIST_CLK
 set root_net ""
 set ::sram_macros {}
@@ -122,60 +110,83 @@ global_connect
 
 # Each pin's lead over the registers' mean arrival is brought to the aim with
 # buffers: first in front of a side's buffer while every pin of that side is
-# early, then in front of single pins.
-foreach clock [sta::all_clocks] {
-  sta::set_propagated_clock $clock
-}
+# early, then in front of single pins. The leads are measured by the
+# project's clock-tree check in a session of its own, at the slow corner in
+# functional mode: in this session both corners and the flow's constraints
+# are loaded, which moved some leads by 0.3 ns against that measure.
 set aim $::env(SRAM_CLOCK_LEAD)
 set added 0
+set step 0.11
 
-proc delay_pin {iterm name} {
-  set input [$iterm getNet]
-  set delayed [clock_net $name]
-  $iterm disconnect
-  $iterm connect $delayed
-  add_buffer sg13g2_buf_2 ${name}_buffer [pin_location $iterm] $input $delayed
-}
-
-proc measure_leads {round} {
-  estimate_parasitics -placement
-  set ::sram_mean [register_mean]
-  dict for {name pins} $::sram_macros {
-    set ::sram_lead($name,clock) [expr {$::sram_mean - [arrival $name/A_CLK]}]
-    set ::sram_lead($name,gate) [expr {$::sram_mean - [arrival $name/A_BIST_CLK]}]
-    puts [format "sram clock lead, round %d: %s A_CLK %.3f A_BIST_CLK %.3f ns" $round $name $::sram_lead($name,clock) $::sram_lead($name,gate)]
+proc delay_pin {iterm name count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$iterm getNet]
+    set delayed [clock_net ${name}_$i]
+    $iterm disconnect
+    $iterm connect $delayed
+    add_buffer sg13g2_buf_2 ${name}_${i}_buffer [pin_location $iterm] $input $delayed
   }
 }
 
-for {set round 0} {$round < 24} {incr round} {
+proc measure_leads {round} {
+  set snapshot $::env(RESULTS_DIR)/4_1_sram_clocks.odb
+  write_db $snapshot
+  catch {exec env ODB=$snapshot CORNER=slow openroad -exit -no_init -no_splash \
+    $::env(RODNA_ROOT)/scripts/clock_tree.tcl 2>@1} output
+  file delete $snapshot
+  array unset ::sram_lead
+  foreach line [split $output \n] {
+    if {[regexp {lead\s+(\S+)\s+(A_CLK|A_BIST_CLK)\s+(-?[0-9.]+) ns} $line -> macro pin lead] ||
+        [regexp {^FAIL (\S+) (A_CLK|A_BIST_CLK) lead (-?[0-9.]+) ns} $line -> macro pin lead]} {
+      set ::sram_lead($macro,[expr {$pin eq "A_CLK" ? "clock" : "gate"}]) $lead
+      puts [format "sram clock lead, round %d: %s %s %.3f ns" $round $macro $pin $lead]
+    }
+  }
+  if {[array size ::sram_lead] != 26} {
+    error "sram clocks: the clock-tree check gave [array size ::sram_lead] leads\n$output"
+  }
+}
+
+proc short_name {name} {
+  return [lindex [split $name ./] 0]
+}
+
+for {set round 0} {$round < 5} {incr round} {
   measure_leads $round
   set changed 0
   dict for {side names} $sides {
-    set least [tcl::mathfunc::min {*}[lmap name $names {expr {min($::sram_lead($name,clock), $::sram_lead($name,gate))}}]]
+    set least [tcl::mathfunc::min {*}[lmap name $names {
+      expr {min($::sram_lead([short_name $name],clock), $::sram_lead([short_name $name],gate))}}]]
     if {$least > $aim + 0.05} {
-      delay_pin [$side_buffer($side) findITerm A] sram_clock_${side}_trim_$round
+      set count [expr {max(1, round(($least - $aim) / $step))}]
+      delay_pin [$side_buffer($side) findITerm A] sram_clock_${side}_trim_$round $count
       incr changed
-      incr added
+      incr added $count
     }
   }
   if {!$changed} break
 }
-for {set round 24} {$round < 30} {incr round} {
-  measure_leads $round
+for {set round 5} {$round < 10} {incr round} {
+  if {$round > 5} {
+    measure_leads $round
+  }
   set changed 0
   dict for {name pins} $::sram_macros {
     foreach pin {clock gate} {
-      if {$::sram_lead($name,$pin) > $aim + 0.04} {
-        delay_pin [dict get $pins $pin] sram_clock_[string map {. _ / _} $name]_${pin}_trim_$round
+      set lead $::sram_lead([short_name $name],$pin)
+      if {$lead > $aim + 0.04} {
+        set count [expr {max(1, round(($lead - $aim) / $step))}]
+        delay_pin [dict get $pins $pin] sram_clock_[string map {. _ / _} $name]_${pin}_trim_$round $count
         incr changed
-        incr added
+        incr added $count
       }
     }
   }
   if {!$changed} break
 }
 global_connect
-puts "sram clocks: register mean [format %.3f $::sram_mean] ns at the slow corner, $added trim buffers"
+set low [lsort -real [lmap key [array names ::sram_lead] {set ::sram_lead($key)}]]
+puts [format "sram clocks: leads %.3f to %.3f ns at the slow corner, %d trim buffers" [lindex $low 0] [lindex $low end] $added]
 
 foreach inst $::clock_muxes {
   $inst setDoNotTouch true

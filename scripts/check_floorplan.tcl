@@ -220,7 +220,7 @@ foreach {name_a inst_a} $macros {
 foreach {lower upper} {wc_y0_f wc_y1_f wc_c_f wc_c_b wc_y0_b wc_y1_b os_0 os_1 cq_0 cq_1 cq_2 cq_3} {
   if {![info exists place($lower)] || ![info exists place($upper)]} continue
   set channel [um [expr {[lindex $place($upper) 3 1] - [lindex $place($lower) 3 3]}]]
-  if {$channel < 65.0 || $channel > 80.0} {
+  if {$channel < $::channel_height - 5.0 || $channel > $::channel_height + 10.0} {
     fail [format "channel %s/%s is %.2f um" $lower $upper $channel]
   } else {
     pass [format "channel %s/%s %.2f um" $lower $upper $channel]
