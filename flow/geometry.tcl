@@ -15,8 +15,8 @@ proc snap_down {value step} {
 
 # rows above the core's south edge: lower macro of each pair, bus channel and hv
 proc strip_rows {} {
-  set pair_step [snap_up [expr {2 * $::macro_height + $::channel_height}] $::row_height]
   set inner [snap_up [expr {$::macro_height + $::channel_height}] $::row_height]
+  set pair_step [snap_up [expr {$inner + $::macro_height}] $::row_height]
   set bus_bottom [expr {$pair_step + $inner + $::macro_height}]
   set third [snap_up [expr {$bus_bottom + 50.0}] $::row_height]
   set hv [snap_up [expr {$third + $inner + $::macro_height}] $::row_height]
