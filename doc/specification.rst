@@ -273,36 +273,41 @@ core at 1.6:1              2,286 x 1,429 um
 The kit macros have every signal pin on one long edge (Metal2) and block
 Metal1 to Metal4, so no signal crosses a macro north to south. Macros therefore
 stand in facing pairs, the lower one mirrored (MX), with both pin edges on a
-shared channel of 70 um that opens toward the centre. A pair is 2 x 118.78 + 70
-= 307.56 um tall. Pairs stand back to back, and narrower macros are aligned to
+shared channel of at least 90 um that opens toward the centre. On the 3.78 um
+row grid the upper macro stands 211.68 um above the lower one, so a pair is
+332.64 um tall. Pairs stand back to back, and narrower macros are aligned to
 the strip's inner edge so that every channel mouth faces the array at the same
 distance.
 
 =======  ========  =====================================  ===================
 strip    width     from the south (y in um)               top
 =======  ========  =====================================  ===================
-west     784.48    ``wc_y0_f``/``wc_y1_f`` 0,             972.68
-                   ``wc_c_f``/``wc_c_b`` 307.56,
-                   bus channel 615.12,
-                   ``wc_y0_b``/``wc_y1_b`` 665.12
-east     784.48    ``os_0``/``os_1`` 0,                   1,428.7 (``hv``
-                   ``cq_0``/``cq_1`` 307.56,              channel)
-                   bus channel 615.12,
-                   ``cq_2``/``cq_3`` 665.12,
-                   ``hv`` 1,239.9, its channel 1,358.7
+west     784.48    ``wc_y0_f``/``wc_y1_f`` 0,             1,044.88
+                   ``wc_c_f``/``wc_c_b`` 332.64,
+                   bus channel 663.10,
+                   ``wc_y0_b``/``wc_y1_b`` 714.42
+east     784.48    ``os_0``/``os_1`` 0,                   1,165.84
+                   ``cq_0``/``cq_1`` 332.64,
+                   bus channel 663.10,
+                   ``cq_2``/``cq_3`` 714.42,
+                   ``hv`` 1,047.06
 =======  ========  =====================================  ===================
 
-``hv`` is mirrored so that its pins face a 70 um channel along the north edge,
-where the intake writes it. The centre between the strips is 717 um wide, 677
+``hv`` is mirrored so that its pins face the north band, where the intake
+writes it. The centre between the strips is 717 um wide, 677
 um inside the 20 um halos that macros keep toward it. Channel mouths get soft
 placement blockages so that global routing does not overflow there.
 
-The channel width comes from what sits in it. For one 256x64 macro these are
+The channel width comes from what sits in it and from the signals that leave
+it. For one 256x64 macro the cells are
 the read capture register (64 ``sg13g2_sdfrbpq_1``, 4,064 um2), the write data,
 address and enable registers (75 flops, 4,763 um2), the collar (about 2,100
 um2), one hold delay cell per timed input (at most 2,466 um2) and input drivers
-(about 650 um2). That is about 14,100 um2 a macro and 28,300 um2 a pair, 52% of
-a 70 x 784.48 um channel (estimate).
+(about 650 um2). That is about 14,100 um2 a macro and 28,300 um2 a pair, 40% of
+a 90 x 784.48 um channel (estimate). A pair sends about 280 signals through the
+mouth. A 70 um channel gave them about 220 horizontal tracks after the
+global-route reductions and overflowed (run pass-1), so the channel is 90 um
+and Metal5 over the macros is left mostly free for them.
 
 The centre holds the broadcast register and the lane array against the west
 channel mouths, then the transpose buffer, inverse-transform control and output
@@ -324,8 +329,11 @@ whole period.
 Power grid
 ----------
 
-Metal1 carries the follow-pin rails. Metal5 straps run over every macro,
-crossing its Metal4 ``VDD``, ``VDDARRAY`` and ``VSS`` pins, and TopMetal1
+Metal1 carries the follow-pin rails. Metal5 straps 2 um wide at a 40 um pitch
+run over every macro, crossing its Metal4 ``VDD``, ``VDDARRAY`` and ``VSS``
+pins. The wide pitch leaves most of Metal5 over a macro to the signals that
+leave its channel (an 8 um pitch left none, and global routing of pass-1
+overflowed there). TopMetal1
 vertical and TopMetal2 horizontal straps cover the whole block. ``VDDARRAY``
 joins ``VDD``. Each rail is fed only at six TopMetal2 taps, three on the north
 edge and three on the south, at 1/6, 1/2 and 5/6 of the width (381, 1,143 and
@@ -343,12 +351,21 @@ Clock trees
 Each tree is built below its clock multiplexer with at most 8 sinks a driver,
 the kit's fanout limit. The fabric tree reaches the AHB registers in the north
 band and the two pass-through stages. Clock gates sit on the lane array, the
-transpose buffer, the BIST logic and the macros' BIST clocks.
+transpose buffer, the BIST logic and the macros' BIST clocks. Each collar has
+two gates with one enable, one for its registers and one for the macro's
+``A_BIST_CLK``, so that the macro's BIST clock can lead the registers that
+drive its BIST inputs.
 
 Every SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is reached 0.45 to 0.6 ns
 ahead of the registers at the slow corner. The read gains that much, and the
 macro inputs need far less hold repair. Macro input setup is negative in the
 kit's Liberty (about -0.9 ns on ``A_DIN``), so the input paths can spare it.
+The tree builder never sees the SRAM clock pins. After the tree they hang on a
+branch of their own from the core clock multiplexer: a root buffer, a repeater
+every 400 um to each strip, a buffer per strip and one beside each macro. Buffers
+are then added in front of a strip's buffer and in front of single pins until
+each lead is within 0.04 ns of 0.525 ns, as the project's clock-tree check
+measures it at the slow corner.
 
 The figures below are the kit's Liberty values at the smallest slew and load,
 which is the short side for hold. The clock-path OCV term assumes about 1 ns of
