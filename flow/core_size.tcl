@@ -1,4 +1,5 @@
 lassign $argv stat_file
+source [file join [file dirname [info script]] geometry.tcl]
 
 set aspect $::env(CORE_ASPECT)
 set utilization [expr {$::env(CORE_UTILIZATION_PCT) / 100.0}]
@@ -28,6 +29,9 @@ if {[file exists $stat_file]} {
     set core_height [expr {round($width / $aspect / $row_height) * $row_height}]
   }
 }
+
+# a corridor beside each strip
+set core_width [expr {$core_width + 2 * $::corridor_width}]
 
 # the east strip (three pairs, the bus channel, hv and its channel) must fit
 set core_height [expr {max($core_height, 1326.78)}]

@@ -4,6 +4,9 @@ set ::row_height 3.78
 set ::site_width 0.48
 # the channel between facing macros carries every signal of both macros to the mouth
 set ::channel_height 90.0
+# Signals cannot cross a macro north to south, so each strip stands off the
+# core's edge by a routing corridor, which also opens the channels' outer ends.
+set ::corridor_width 120.0
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]

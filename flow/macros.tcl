@@ -14,9 +14,9 @@ foreach {name strip pair level} $::macro_plan {
   set inst [find_macro $name]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   if {$strip eq "west"} {
-    set x $core_x0
+    set x [expr {$core_x0 + $::corridor_width}]
   } else {
-    set x [snap_down [expr {$core_x1 - $width}] $::site_width]
+    set x [snap_down [expr {$core_x1 - $::corridor_width - $width}] $::site_width]
   }
   if {$pair == 3} {
     set y [expr {$core_y0 + [dict get $rows hv]}]
@@ -36,6 +36,20 @@ foreach {name strip pair level} $::macro_plan {
   odb::dbBlockage_create $block [expr {round($halo_x0 * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round(($halo_x0 + $halo) * $dbu)}] [expr {round(($y + $::macro_height) * $dbu)}]
   set extent($strip,$pair,$level) [list $x [expr {$x + $width}]]
+  set top($strip) [expr {max([info exists top($strip)] ? $top($strip) : 0.0, $y + $::macro_height)}]
+}
+
+# the corridors beside the strips carry routing only
+set core_x1_dbu [$core xMax]
+foreach strip {west east} {
+  if {$strip eq "west"} {
+    set x0 [$core xMin]
+    set x1 [expr {[$core xMin] + round($::corridor_width * $dbu)}]
+  } else {
+    set x0 [expr {$core_x1_dbu - round($::corridor_width * $dbu)}]
+    set x1 $core_x1_dbu
+  }
+  odb::dbBlockage_create $block $x0 [$core yMin] $x1 [expr {round($top($strip) * $dbu)}]
 }
 
 # soft blockages at the channel mouths keep the placer from crowding them

@@ -58,8 +58,8 @@ place_row $control [expr {0.42 * $die_width}] [expr {0.56 * $die_width}] $die_he
 place_row $decoder [expr {0.58 * $die_width}] [expr {0.92 * $die_width}] $die_height
 
 # south, between the strips' halos: memory read west of the middle, memory write east of it
-set west_inner [expr {$core_x0 + 784.48 + 20.0}]
-set east_inner [expr {$core_x1 - 784.48 - 20.0}]
+set west_inner [expr {$core_x0 + $::corridor_width + 784.48 + 20.0}]
+set east_inner [expr {$core_x1 - $::corridor_width - 784.48 - 20.0}]
 set middle [expr {($west_inner + $east_inner) / 2}]
 place_row [port_names {mr_req_valid mr_req_ready mr_req_len* mr_req_addr* mr_rsp_valid mr_rsp_ready mr_rsp_data*}] \
   $west_inner [expr {$middle - 10.0}] 0.0

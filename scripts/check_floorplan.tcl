@@ -174,11 +174,11 @@ foreach {name strip pair level} $::macro_plan {
   if {[lindex $origin 0] % $grid || [lindex $origin 1] % $grid} {
     fail "$name is off the manufacturing grid"
   }
-  if {$strip eq "west" && $x0 != $core_x0} {
-    fail "$name is not against the west edge of the core"
+  if {$strip eq "west" && $x0 != $core_x0 + round($::corridor_width * $dbu)} {
+    fail "$name is not at the west corridor"
   }
-  if {$strip eq "east" && $core_x1 - $x1 >= [expr {round($::site_width * $dbu)}]} {
-    fail "$name is not against the east edge of the core"
+  if {$strip eq "east" && abs($core_x1 - round($::corridor_width * $dbu) - $x1) >= [expr {round($::site_width * $dbu)}]} {
+    fail "$name is not at the east corridor"
   }
   if {$pair < 3} {
     set expected_y [expr {$core_y0 + round(([lindex [dict get $rows pairs] $pair] + $level * [dict get $rows inner]) * $dbu)}]
