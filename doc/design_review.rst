@@ -46,7 +46,8 @@ their stage. A run that does not exist yet is marked pending.
      - serious
      - Fill buffer per bank group, reads first, ``mr_rsp_ready`` low while the
        buffer is full.
-     - ``test=stalls``
+     - ``test=stalls`` on the RTL, and on the synthesized and final netlists
+       (sign-off ``gatesim``)
    * - O5
      - The bottom row's regions run 4 rows below the plane and the last column
        reads a word past the row.
@@ -67,7 +68,9 @@ their stage. A run that does not exist yet is marked pending.
      - serious
      - BIST stops input and requests, waits for outstanding answers, and gives
        each macro an idle cycle before and after each change.
-     - ``test=bist``
+     - ``test=bist`` (TAP-started, with a faulty macro model in its second
+       session) on the RTL, and on the synthesized and final netlists
+       (sign-off ``gatesim``)
    * - L3
      - A reset synchronizer held the AHB slave in reset two cycles after a
        master on the same reset could write, so those writes were lost with an
@@ -94,14 +97,15 @@ their stage. A run that does not exist yet is marked pending.
        four times decode, on a grid checked at 1.25 times decode.
      - serious
      - BIST runs in four groups, and the grid is also checked at BIST power.
-     - pending: ``ir_bist``
+     - ``ir_bist`` (``scripts/ir_bist.tcl``) on the final database
    * - B2
      - With SRAM clocks only 0.3 ns early, the 1,771 timed macro inputs need two
        delay cells each, 9.3% of cell area against a 10% limit.
      - serious
      - SRAM clocks 0.45 to 0.6 ns early, one delay cell a pin, two pattern nets
        per collar.
-     - pending: ``hold_area``, pending: ``flow:signoff``
+     - ``clock_tree`` (every SRAM clock pin's lead) and ``hold_area`` on the
+       final database, sign-off ``slack`` at the fast corner
    * - B3
      - The unit estimates sum to 33,000 cells at 12 lanes before repair and
        clock cells, above the 31,000 placed.
