@@ -256,7 +256,9 @@ Floorplan
 ---------
 
 The core is sized at 52% utilization of standard cells and macros, 1.6 times as
-wide as it is tall. Macro sizes are those of the kit LEFs.
+wide as it is tall, and then widened by the two 120 um corridors. Macro sizes
+are those of the kit LEFs. The table gives the plan's estimate. Synthesis
+sizes the real core (2,814.72 x 1,610.28 um at commit 02e4358).
 
 =========================  ==========================================
 item                       size
@@ -275,7 +277,12 @@ Metal1 to Metal4, so no signal crosses a macro north to south. Macros therefore
 stand in facing pairs, the lower one mirrored (MX), with both pin edges on a
 shared channel of at least 90 um that opens toward the centre. On the 3.78 um
 row grid the upper macro stands 211.68 um above the lower one, so a pair is
-332.64 um tall. Pairs stand back to back, and narrower macros are aligned to
+332.64 um tall. Each strip stands 120 um inside the core's edge. The corridor
+between, kept free of cells, carries the routes that join pins in different
+channels (the write data of a forward and a backward bank, the read address
+and the BIST nets), which otherwise run round the strip's inner end, and it
+opens each channel's outer end. Without it global routing crossed the macros
+(runs pass-1 and pass-2). Pairs stand back to back, and narrower macros are aligned to
 the strip's inner edge so that every channel mouth faces the array at the same
 distance.
 
@@ -294,8 +301,8 @@ east     784.48    ``os_0``/``os_1`` 0,                   1,165.84
 =======  ========  =====================================  ===================
 
 ``hv`` is mirrored so that its pins face the north band, where the intake
-writes it. The centre between the strips is 717 um wide, 677
-um inside the 20 um halos that macros keep toward it. Channel mouths get soft
+writes it. The centre between the strips is 1,005 um wide at commit 02e4358,
+965 um inside the 20 um halos that macros keep toward it. Channel mouths get soft
 placement blockages so that global routing does not overflow there.
 
 The channel width comes from what sits in it and from the signals that leave

@@ -1,5 +1,7 @@
 include = ["signoff/rodna_dcd.limits.toml", "signoff/rodna_dcd.crossings.toml"]
 design = "design.json"
+# at about 76,000 cells the logic proofs and the decks take longer than a small block
+patience = 3
 
 [vars]
 work = "build/flow"
