@@ -6,8 +6,9 @@ RESULTS := $(WORK)/results/ihp-sg13g2/rodna_dcd/base
 STUB_UNITS ?=
 STUBS := $(foreach stub,$(wildcard $(WORK)/stub/*.sv),$(if $(filter $(notdir $(stub)),$(STUB_UNITS))$(if $(wildcard $(PROJECT)/rtl/$(notdir $(stub))),,missing),$(stub)))
 
+NUM_CORES ?= 8
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
-  NUM_CORES=8 EXTRA_VERILOG_FILES="$(STUBS)"
+  NUM_CORES=$(NUM_CORES) EXTRA_VERILOG_FILES="$(STUBS)"
 
 STAMPS = tclsh $(PROJECT)/scripts/stage_stamps.tcl
 
