@@ -133,40 +133,47 @@ Project scripts and flow runs
    * - four-state check
      - Icarus run of ``test=xcheck``, no control output unknown after reset
      -
-     - not yet
+     - runs in CI on the synthesized netlist, since Icarus cannot build the
+       array's RTL
    * - ``scan_shift``
      - shifts patterns through every chain of the final netlist
+       (``scripts/scan_shift.tcl``), checking every bit and every flop against
+       the chain order
      -
-     - not yet
+     - passes on pass-3's clock-tree database; no final netlist yet
    * - BIST on the final netlist
      - TAP-started BIST of all 13 macros, and a run with a faulty macro model
-       that BIST must report
+       that BIST must report (the bench's ``test=bist`` run under sign-off
+       ``gatesim``)
      - L2
-     - not yet
+     - passes on the synthesized netlist and on pass-3's clock-tree
+       database
    * - ``chain_check``
      - eight chains within 1% in length, lockup latches at domain changes, no
        TAP flop or synchronizer first stage on a chain
+       (``check_floorplan.tcl``, ``chain_order.tcl``)
      -
-     - not yet
+     - passes
    * - ``hold_area``
-     - hold-buffer area against 10% of cell area
+     - hold-buffer area against 10% of cell area, and ``clock_tree`` for the
+       SRAM clock leads
      - B2
-     - not yet
+     - both pass on pass-3's clock-tree database
    * - ``ir_bist``
      - static IR drop with the activity of a BIST run
      - B1
-     - not yet
+     - fails on pass-3's clock-tree database: 2.108% against 2%
    * - floorplan check
      - holds the placed design and the flow settings to the floorplan and scan
        targets (utilization, keep-outs, pin sides, macro orientation, chains,
        routing layers)
      -
-     - not yet
+     - passes in CI on the placed design
    * - ``flow:place``
      - placed timing and cell count
      - B3
-     - not yet
+     - pass-3: +0.080 ns at placement, 73,080 cells after the tree
    * - ``flow:signoff``
      - the full sign-off run, every mode at both corners
      - B2, B4, S4
-     - not yet
+     - not yet: no routed database

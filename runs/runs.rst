@@ -45,6 +45,39 @@ Runs
      - 68,089
      - 1.178
 
+   * - pass-1
+     - 0990c5b
+     - global routing, stopped (no convergence)
+     - -0.036 (after the tree)
+     - -0.082
+     - +0.032
+     - about 11,000 edges
+     - not run
+     - not measured
+     - not measured
+   * - pass-2
+     - dfcb51f
+     - global routing, stopped (no convergence)
+     - -0.004 (after the tree)
+     - -0.004
+     - +0.019
+     - 9,703 edges
+     - not run
+     - 72,300
+     - 1.329
+   * - pass-3
+     - 4229e05
+     - global routing with repair, unfinished
+     - +0.006 (after the tree)
+     - 0
+     - -0.040
+     - 2,856 edges
+     - not run
+     - 73,080
+     - 1.344
+
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
-parasitics. Records: ``place_1.rst``, ``place_2.rst``.
+parasitics; from pass-1 on they are the flow's figures after the clock tree,
+with built trees. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
+``pass_2.rst``, ``pass_3.rst``.
