@@ -443,3 +443,9 @@ and its targets are the specification's limits in
 ``signoff/rodna_dcd.limits.toml``. The project's own scripts cover what the
 command does not measure, and each miss stands in ``signoff/pending`` with its
 figure until a full run passes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd42a18. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, stated in its commit.
