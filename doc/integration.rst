@@ -115,7 +115,11 @@ figures.
        case analysis, port budgets and crossing exceptions
    * - chain order
      - for each chain, ``scan_in[n]`` to ``scan_out[n]``, the flops and lockup
-       latches in shift order with their clock domain, and the chain length
+       latches in shift order with their clock domain, and the chain length.
+       ``make scan-shift`` writes it from the final database
+       (``scripts/chain_order.tcl``), one line an element: chain, position,
+       shift stage (clocks from ``scan_in`` to its output), polarity, instance,
+       cell and clock tree, with the lengths in the header
    * - TAP instruction table
      - IR length and codes, data register lengths and captured values as given
        in the interface chapter, and the test program's sequences below
