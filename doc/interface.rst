@@ -527,6 +527,9 @@ The TAP follows IEEE 1149.1 (An Introduction to Mixed-Signal IC Test and
 Measurement, chapter 16, section 16.3.2) with a 4-bit instruction register,
 which captures 0001. TDO changes on the falling edge of ``tck`` and is low
 outside the Shift states. Data registers shift least significant bit first.
+``trst_n`` resets the controller asynchronously, and ``tms`` must be high
+while ``trst_n`` rises, so that the controller stays in Test-Logic-Reset
+whatever the release does to its flops.
 
 .. list-table::
    :header-rows: 1
