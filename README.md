@@ -80,7 +80,7 @@ Open (each stands in `signoff/pending` or below):
   output, since Capture-DR always follows and reloads the register
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
   timed against `clk_core` outside the scan modes; the TAP reset relies on
-  `tms` high while `trst_n` rises, which the interface chapter does not state;
+  `tms` high while `trst_n` rises (now stated in the interface chapter);
   two array guards (`pictures != 4` in the intake and the array's `freeze`)
   can't be reached by any input, so their lines are excluded from coverage
   with reasons; the handshake outputs hold their power-up value for up to four
