@@ -98,6 +98,11 @@ Run on ``4_cts.odb`` of pass-3, since no final database exists:
        (178 differ, 2,548 unmatched), nearly all in ``u_pred_array``'s job
        records, where synthesis removed or merged 123 RTL bits
 
+A trial with the job records listed as ``[[retimed]]`` (so that they rest on
+random runs) still left 2,251 registers differing, now in other units too
+(``u_coef_queue.count``), and was not kept. The cause of the ``rtl`` failure is
+not found yet.
+
 Next
 ----
 
