@@ -15,8 +15,10 @@ The design is **not signed off**. The RTL is frozen at commit fd42a18. The
 flow runs through placement, the clock trees and global routing at 137 MHz
 with scan, the SRAM clock branch and hold repair, but global routing still
 leaves 2,856 overflowing gcell edges over the west macro strip, so there is no
-detailed routing, GDS or whole `signoff` run yet. Every check that needs the
-final database stands in `signoff/pending`.
+detailed routing, GDS or whole `signoff` run yet, and `make signoff` has not
+run end to end. Every check that needs the final database stands in
+`signoff/pending`. The figures below come from commit c14783a and the runs it
+names.
 
 ## Targets and results
 
