@@ -27,11 +27,19 @@ set stages {
   final 6_final.odb {6_*} {}
 }
 
+# content and the path below the project's root, so that a key holds in any
+# checkout or worktree
 proc digest {files} {
+  global root
   if {![llength $files]} {
     return none
   }
-  return [lindex [exec sha256sum {*}$files | sha256sum] 0]
+  set lines {}
+  foreach line [split [exec sha256sum {*}$files] \n] {
+    regexp {^(\S+)\s+\*?(.*)$} $line -> sum path
+    lappend lines "$sum [string range $path [expr {[string length $root] + 1}] end]"
+  }
+  return [lindex [exec sha256sum << [join $lines \n]] 0]
 }
 
 proc stage_files {patterns} {
