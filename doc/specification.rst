@@ -277,22 +277,25 @@ Metal1 to Metal4, so no signal crosses a macro north to south. Macros therefore
 stand in facing pairs, the lower one mirrored (MX), with both pin edges on a
 shared channel of at least 90 um that opens toward the centre. On the 3.78 um
 row grid the upper macro stands 211.68 um above the lower one, so a pair is
-332.64 um tall. Each strip stands 120 um inside the core's edge. The corridor
-between, kept free of cells, carries the routes that join pins in different
-channels (the write data of a forward and a backward bank, the read address
-and the BIST nets), which otherwise run round the strip's inner end, and it
-opens each channel's outer end. Without it global routing crossed the macros
-(runs pass-1 and pass-2). Pairs stand back to back, and narrower macros are aligned to
-the strip's inner edge so that every channel mouth faces the array at the same
-distance.
+332.64 um tall. The forward and the backward bank of a window component take
+the same write data, so each such pair shares one channel and its 64 write data
+nets stay in it. The read address, which the forward banks share and the
+backward banks share, is the lighter bus that joins channels. With the forward
+banks paired instead, the write data crossed the middle pair and global routing
+overflowed over the macros (runs pass-1 to pass-3, fixed in pass-4). Each strip
+stands 120 um inside the core's edge. The corridor between, kept free of cells,
+carries the routes that join pins in different channels and opens each
+channel's outer end. Pairs stand back to back, and narrower macros are aligned
+to the strip's inner edge so that every channel mouth faces the array at the
+same distance.
 
 =======  ========  =====================================  ===================
 strip    width     from the south (y in um)               top
 =======  ========  =====================================  ===================
-west     784.48    ``wc_y0_f``/``wc_y1_f`` 0,             1,044.88
-                   ``wc_c_f``/``wc_c_b`` 332.64,
+west     784.48    ``wc_y0_f``/``wc_y0_b`` 0,             1,044.88
+                   ``wc_y1_f``/``wc_y1_b`` 332.64,
                    bus channel 663.10,
-                   ``wc_y0_b``/``wc_y1_b`` 714.42
+                   ``wc_c_f``/``wc_c_b`` 714.42
 east     784.48    ``os_0``/``os_1`` 0,                   1,165.84
                    ``cq_0``/``cq_1`` 332.64,
                    bus channel 663.10,

@@ -30,11 +30,11 @@ proc strip_rows {} {
 # name, strip, pair, level (0 lower and flipped, 1 upper)
 set ::macro_plan {
   wc_y0_f west 0 0
-  wc_y1_f west 0 1
-  wc_c_f west 1 0
-  wc_c_b west 1 1
-  wc_y0_b west 2 0
-  wc_y1_b west 2 1
+  wc_y0_b west 0 1
+  wc_y1_f west 1 0
+  wc_y1_b west 1 1
+  wc_c_f west 2 0
+  wc_c_b west 2 1
   os_0 east 0 0
   os_1 east 0 1
   cq_0 east 1 0

@@ -234,7 +234,19 @@ foreach {name_a inst_a} $macros {
 }
 
 # channels between the facing pairs
-foreach {lower upper} {wc_y0_f wc_y1_f wc_c_f wc_c_b wc_y0_b wc_y1_b os_0 os_1 cq_0 cq_1 cq_2 cq_3} {
+set pairs {}
+foreach {name strip pair level} $::macro_plan {
+  if {$pair < 3} {
+    dict set pairs $strip,$pair $level $name
+  }
+}
+dict for {where members} $pairs {
+  if {[dict size $members] != 2} {
+    fail "pair $where has [dict size $members] macros in the plan"
+    continue
+  }
+  set lower [dict get $members 0]
+  set upper [dict get $members 1]
   if {![info exists place($lower)] || ![info exists place($upper)]} continue
   set channel [um [expr {[lindex $place($upper) 3 1] - [lindex $place($lower) 3 3]}]]
   if {$channel < $::channel_height - 5.0 || $channel > $::channel_height + 10.0} {
