@@ -256,9 +256,9 @@ Floorplan
 ---------
 
 The core is sized at 52% utilization of standard cells and macros, 1.6 times as
-wide as it is tall, and then widened by the two 120 um corridors. Macro sizes
-are those of the kit LEFs. The table gives the plan's estimate. Synthesis
-sizes the real core (2,814.72 x 1,610.28 um at commit 02e4358).
+wide as it is tall, with the two 120 um corridors inside it. Macro sizes are
+those of the kit LEFs. The table gives the plan's estimate. Synthesis sizes the
+real core (2,574.72 x 1,610.28 um in run pass-4).
 
 =========================  ==========================================
 item                       size
@@ -304,8 +304,8 @@ east     784.48    ``os_0``/``os_1`` 0,                   1,165.84
 =======  ========  =====================================  ===================
 
 ``hv`` is mirrored so that its pins face the north band, where the intake
-writes it. The centre between the strips is 1,005 um wide at commit 02e4358,
-965 um inside the 20 um halos that macros keep toward it. Channel mouths get soft
+writes it. The centre between the strips is 765.76 um wide in run pass-4,
+725.76 um inside the 20 um halos that macros keep toward it. Channel mouths get soft
 placement blockages so that global routing does not overflow there.
 
 The channel width comes from what sits in it and from the signals that leave
@@ -330,8 +330,9 @@ memory streams on the south edge (204 pins).
 The pass-through bus crosses both strips in the 50 um bus channels, which carry
 no cells other than the bus's own repeaters. ``de_in`` pins are on the west edge
 and ``de_out`` pins on the east edge, at the channel's height, on Metal3 and
-Metal5. At the 0.42 um pitch of both layers a channel has 119 tracks on each,
-and the 137 bits use 58% of the 238. Stage 1 sits at the west strip's inner edge
+Metal5, a pair of bits on every second track (0.84 um). At the 0.42 um pitch of
+both layers a channel has 119 tracks on each, and the 137 bits use 58% of the
+238. With a pair on every track the pins' own gcells overflowed (run pass-4). Stage 1 sits at the west strip's inner edge
 and stage 2 at the east strip's, so each pin-to-stage path crosses 784 um with
 55% of the 10 ns period, and the stage-to-stage path crosses the centre with a
 whole period.

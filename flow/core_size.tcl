@@ -30,9 +30,6 @@ if {[file exists $stat_file]} {
   }
 }
 
-# a corridor beside each strip
-set core_width [expr {$core_width + 2 * $::corridor_width}]
-
 # the east strip (three pairs, the bus channel, hv and its channel) must fit
 set core_height [expr {max($core_height, 1326.78)}]
 

@@ -36,13 +36,15 @@ proc place_row {names x0 x1 y} {
   }
 }
 
-# ports stacked along a west or east stretch, pairs of bits on Metal3 and Metal5
+# ports stacked along a west or east stretch, pairs of bits on Metal3 and Metal5.
+# At one pair a track the 137 pass-through bits overflowed the gcells at the edge,
+# so pairs stand every second track.
 proc place_column {names x y_middle} {
   set count [expr {([llength $names] + 1) / 2}]
-  set y0 [snap_down [expr {$y_middle - $count * 0.21}] 0.42]
+  set y0 [snap_down [expr {$y_middle - $count * 0.42}] 0.42]
   set index 0
   foreach name $names {
-    set y [expr {$y0 + ($index / 2) * 0.42}]
+    set y [expr {$y0 + ($index / 2) * 0.84}]
     set layer [expr {$index % 2 ? "Metal5" : "Metal3"}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {1.0 0.2} -force_to_die_boundary
     incr index
