@@ -31,6 +31,12 @@ export ABC_AREA = 1
 export SYNTH_MEMORY_MAX_BITS = 8192
 export ABC_CLOCK_PERIOD_IN_PS = 7299
 export REMOVE_ABC_BUFFERS = 1
+# the rtl check pairs registers by name: memories stay plain registers, since opt_mem renumbers
+# the bits behind a dropped constant lane, ROM lookups keep their registers in front of the ROM,
+# and keep_registers.tcl stops merges and constant folds that leave an RTL register without a name
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_ARGS = -nordff
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/keep_registers.tcl
 
 # floorplan: core 1.6 times as wide as tall at 52% of cells and macros
 export CORE_ASPECT = 1.6

@@ -18,7 +18,7 @@ proc glob_in {folder patterns} {
 # stages in order, each with the results it makes and the files it reads beyond
 # the stages before it
 set stages {
-  synth 1_synth.odb {clock_period.txt 1_*} {rtl *.sv constraints * flow config.mk}
+  synth 1_synth.odb {clock_period.txt 1_*} {rtl *.sv constraints * flow {config.mk keep_registers.tcl}}
   floorplan 2_floorplan.odb {2_*} {flow {core_size.tcl geometry.tcl tracks.tcl fastroute.tcl preserve.tcl pins.tcl macros.tcl scan.tcl pdn.tcl taps.tcl}}
   place 3_place.odb {3_*} {flow {place.mk stitch.tcl ties.tcl repair.tcl}}
   cts 4_cts.odb {4_*} {flow {cts.mk pre_cts.tcl post_cts.tcl}}
