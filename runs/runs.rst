@@ -75,6 +75,26 @@ Runs
      - not run
      - 73,080
      - 1.344
+   * - pass-4
+     - e6f6158
+     - GDS, whole sign-off run (DRC unfinished)
+     - -7.382 (extracted, sign-off)
+     - -653.6 (sign-off)
+     - -1.168 (slow), -0.449 (fast)
+     - 0
+     - 0 (router); deck unfinished
+     - 78,209
+     - 1.367
+   * - pass-5
+     - dc7c1e5
+     - GDS; only rtl and equiv run (pass)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement

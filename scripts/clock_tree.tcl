@@ -101,13 +101,21 @@ puts "corner $corner, func mode, parasitics $parasitics"
 # walk a tree from its multiplexer through buffers, inverters and clock gates
 proc walk_tree {tree root_pin} {
   upvar #0 tree_$tree info
-  array set info {drivers 0 buffers 0 gates 0 registers {} srams {} latches 0 other 0 widest 0 widest_driver "" over 0}
+  array set info {drivers 0 diodes 0 buffers 0 gates 0 registers {} srams {} latches 0 other 0 widest 0 widest_driver "" over 0}
   set pending [list $root_pin]
   while {[llength $pending]} {
     set pending [lassign $pending driver]
     set net [get_nets -quiet -of_objects $driver]
     if {[llength $net] == 0 || $net eq "NULL"} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    # antenna diodes load the net but are no clock sinks
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} {
+        incr info(diodes)
+      } else {
+        lappend loads $load
+      }
+    }
     incr info(drivers)
     if {[llength $loads] > $info(widest)} {
       set info(widest) [llength $loads]
@@ -154,8 +162,8 @@ foreach {tree mux} {core u_core_clock_mux fabric u_fab_clock_mux} {
   walk_tree $tree [get_pins -of_objects $cell -filter "lib_pin_name == X"]
   upvar #0 tree_$tree info
   set count [llength $info(registers)]
-  puts [format "%s tree: %d registers, %d SRAM clock pins, %d lockup latches, %d other sinks" \
-    $tree $count [llength $info(srams)] $info(latches) $info(other)]
+  puts [format "%s tree: %d registers, %d SRAM clock pins, %d lockup latches, %d other sinks, %d antenna diodes" \
+    $tree $count [llength $info(srams)] $info(latches) $info(other) $info(diodes)]
   puts [format "  %d buffers and inverters, %d clock gates, at most %d sinks a driver (%s)" \
     $info(buffers) $info(gates) $info(widest) $info(widest_driver)]
   if {$count == 0} {

@@ -9,48 +9,43 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![global-route overflow of pass-3](runs/pass_3_congestion.png)
+![layout of pass-4](runs/pass_4_layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit fd42a18. The
-flow runs through placement, the clock trees and global routing at 137 MHz
-with scan, the SRAM clock branch and hold repair, but global routing still
-leaves 2,856 overflowing gcell edges over the west macro strip, so there is no
-detailed routing, GDS or whole `signoff` run yet, and `make signoff` has not
-run end to end. Every check that needs the final database stands in
-`signoff/pending`. The figures below come from commit c14783a and the runs it
-names.
+The design is **not signed off**. Run pass-4 (flow of commit e6f6158) is the
+first to reach GDS and a whole `signoff run`: routing, antennas, LVS, IR drop,
+power and the logic checks pass, but extracted timing misses badly (setup
+-7.382 ns, hold -1.168 ns at the slow corner), the electrical and clock checks
+fail, and the DRC deck had not finished when the pass was recorded. Every open
+check stands in `signoff/pending` with its figure. `make signoff` has not run
+end to end in one go: pass-4's stages were built by `make final` in a worktree
+and sign-off was run on that build.
 
 ## Targets and results
 
-Figures come from run pass-3 (RTL of commit fd42a18, flow of commits 02e4358
-and 4229e05, `runs/pass_3.rst`), measured on its clock-tree database
-`4_cts.odb`, and from `signoff` on the RTL at commit fd42a18. Timing is the
-flow's, at the slow corner (setup) and the fast corner (hold), with placement
-parasitics and built clock trees.
+Figures come from run pass-4 (`runs/pass_4.rst`): sign-off's extracted timing
+with 5% OCV, and the project's scripts on its `6_final.odb`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup WNS +0.006 ns after the tree (flow) | pass-3 |
-| hold | 50 ps uncertainty, fast corner | -0.040 ns after the tree's repair (flow) | pass-3 |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 0.498 to 0.560 ns, all 26 pins | `clock_tree.tcl`, pass-3 |
-| clock tree | at most 8 sinks a driver | 8 at most; core skew 1.14 ns, insertion 1.91 to 3.06 ns (slow) | `clock_tree.tcl`, pass-3 |
-| hold buffers | under 10% of cell area | 1,929 cells, 2.34% | `hold_area.tcl`, pass-3 |
-| scan | 8 chains within 1%, lockup latch between trees | 7 of 1,297 and one of 1,296 flops, one lockup latch; every bit shifts through every chain | `scan_shift.tcl`, pass-3 |
-| outline | 1.6:1 at 52% | core 2,815 x 1,610 um, 1.748:1, 53.4% (miss: routing corridors) | `floorplan_figures.tcl`, pass-3 |
-| routing | Metal1 to Metal5, no overflow | 2,856 gcell edges over capacity after global routing (miss) | pass-3 |
+| core clock | 137 MHz (7.299 ns) | setup WNS -7.382 ns (slow), -1.054 ns (typical), +2.306 ns (fast), func and mbist (miss) | `signoff` slack, pass-4 |
+| hold | no negative slack | -1.168 ns (slow), -0.718 ns (typical), -0.449 ns (fast), every mode (miss) | `signoff` slack, pass-4 |
+| test modes | 25 MHz test clock | setup +2.540 ns (slow) in shift and capture | `signoff` slack, pass-4 |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | inside the window, all 26 pins (estimated parasitics) | `clock_tree.tcl`, pass-4 |
+| clock tree | at most 8 sinks a driver | 8 at most (antenna diodes aside); core spread 0.957 ns (slow); port skew 1.072 ns against 0.5 (miss) | `clock_tree.tcl`, `signoff` clocks |
+| hold buffers | under 10% of cell area | 2.29% | `hold_area.tcl`, pass-4 |
+| scan | 8 chains within 1%, lockup latch between trees | 7 of 1,297 and one of 1,296 flops, one lockup latch | floorplan check, pass-4 placement; shift simulation on pass-3 |
+| outline | 1.6:1 at 52% | 2,574.72 x 1,610.28 um, 1.599:1; 59.0% after routing | `floorplan_figures.tcl`, pass-4 |
+| routing | Metal1 to Metal5 | no global-route overflow, no router violations, no antenna violations | pass-4, `signoff` routing and antenna |
+| DRC, LVS | clean | LVS pass; DRC not finished | `signoff`, pass-4 |
+| static IR drop | 1.6% | pass | `signoff` ir, pass-4 |
+| BIST power drop | 2% | 1.467% on VDD, group 2 | `ir_bist.tcl`, pass-4 |
 | lanes | 11 to 16 | 11 | `rtl/rodna_pkg.sv` |
-| cycles per bidirectional macroblock | 5,760 / lanes (523.6 at 11), at most 560 | 504 | `signoff` bench |
-| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-3 |
-| cells | about 31,000 placed (plan) | 45,039 before scan and repair; 73,080 after the tree | `scripts/unit_cells.tcl`, pass-3 |
-| testbench | every run passes | 12 of 12 runs | `signoff` bench |
-| coverage | 90% of lines and branches | 100% of both, three exclusions with reasons | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff` mutants |
-| netlists | bench on synthesized and final netlists | every run passes on the synthesized netlist and on `4_cts.odb` from four starts, BIST with a faulty macro included | `signoff` gatesim, `-D final=4_cts` |
-| equivalence | final netlist equal to the synthesized one | proved on `4_cts.odb` | `signoff` equiv, `-D final=4_cts` |
-| RTL match | final netlist matches the RTL | fails: 2,726 of 10,325 registers not matched (pending) | `signoff` rtl, `-D final=4_cts` |
-| crossings, structure | every crossing listed with its scheme | pass in every mode | `signoff`, `-D final=4_cts` |
-| static IR drop | 2% at 1.25 times decode power | not measured on a routed grid | |
-| BIST power drop | 2% | 2.108% on VDD, group 2 (miss; standard cells at activity 0.1 with every clock running, 128 of 155 mW) | `ir_bist.tcl`, pass-3 |
+| cycles per bidirectional macroblock | at most 560 | 504 | `signoff` bench |
+| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-4 |
+| cells | about 31,000 placed (plan) | 78,209 standard cells after routing | `hold_area.tcl`, pass-4 |
+| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (three exclusions); pass | `signoff`, pass-4 |
+| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-4 |
+| equivalence, RTL match | proved | equiv pass (pass-4, pass-5); rtl fails on pass-4's synthesis, passes on pass-5 (commit dc7c1e5) | `signoff` |
 
 ## Closed and open
 
@@ -58,35 +53,36 @@ Closed:
 - specification, interface, reconstruction, integration and review chapters;
   the bit-exact model, its generators and cases; the schedule model
 - the whole RTL, frozen at commit fd42a18 (below)
-- the testbench: 12 runs, 100% line and branch coverage, both mutant bars,
-  every run on the synthesized netlist and on the clock-tree netlist
-- constraints for the four modes, crossings and allowed structures listed for
-  sign-off, all passing on the clock-tree netlist
-- scan (eight chains, lockup latch, chain order file) and its shift
-  simulation; SRAM clock branch with every lead in its window; hold area
+- the testbench, coverage and mutants, in CI
+- the floorplan: banks that share write data share a channel, corridors inside
+  the 1.6:1 outline, no routing overflow
+- routing, antennas, LVS, the grid, IR drop and power on pass-4
+- synthesis that keeps registers pairable with the RTL (rtl passes on pass-5)
 
 Open (each stands in `signoff/pending` or below):
-- routing: global routing leaves 2,856 gcell edges over capacity over the
-  west strip's middle pairs; no detailed routing, fill, GDS, DRC or LVS yet,
-  and no whole `signoff` run, so power, IR drop, extracted timing in the four
-  modes and the electrical checks are unmeasured
-- sign-off `rtl` fails on the clock-tree netlist (2,726 registers not
-  matched, mostly the array's job records that synthesis trimmed); `equiv`
-  and every netlist simulation pass on the same netlist
-- the core is 1.748:1 instead of 1.6:1 because of the routing corridors
-- the core tree's skew is 1.14 ns at the slow corner
-- the static drop at BIST power reads 2.108% against 2% with an upper-bound
-  activity for the standard cells
+- timing: cells in one macro channel drive cells in another, and the detour
+  is repaired nowhere, since the flow skips its repair after global routing
+  (setup -7.382 ns, 591 slew and 149 capacitance misses). A trial with that
+  repair back on, now that nothing overflows, finished in minutes and took the
+  flow's setup WNS from -1.904 to -0.405 ns.
+- hold and port skew: each collar's clock gate (`sg13g2_slgcp_1`) drives its
+  tree's root across a channel (228 fF), so collar registers clock up to
+  1.2 ns late (hold -1.168 ns, port skew 1.072 ns); test clock port skew
+  1.606 and 1.666 ns against 1.2
+- DRC: the deck had not finished on pass-4
+- `clock_tree.tcl` crashes in OpenSTA with the flow's `6_final.spef`, so its
+  figures are with estimated parasitics; the scan shift simulation has not run
+  on a routed netlist
 - four mutants over all modules and four in control logic survive (the bars
   allow for them); one, the TAP bypass capture at Select-DR, can't change any
   output, since Capture-DR always follows and reloads the register
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
   timed against `clk_core` outside the scan modes; the TAP reset relies on
-  `tms` high while `trst_n` rises (now stated in the interface chapter);
-  two array guards (`pictures != 4` in the intake and the array's `freeze`)
-  can't be reached by any input, so their lines are excluded from coverage
-  with reasons; the handshake outputs hold their power-up value for up to four
-  `clk_core` edges after `rst_core_n` falls (stated in the interface chapter)
+  `tms` high while `trst_n` rises (stated in the interface chapter); two array
+  guards can't be reached by any input, so their lines are excluded from
+  coverage with reasons; the handshake outputs hold their power-up value for
+  up to four `clk_core` edges after `rst_core_n` falls (stated in the
+  interface chapter)
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
