@@ -320,8 +320,10 @@ if {$intruders} {
 
 # pins by interface and edge
 lassign [dict get $rows bus] bus_y0 bus_y1
-set bus_low [expr {$core_y0 + round($bus_y0 * $dbu)}]
-set bus_high [expr {$core_y0 + round($bus_y1 * $dbu)}]
+# the pass-through pins, one pair every second track, stand up to 4 um beyond
+# the channel's height, and the corridor leads them in
+set bus_low [expr {$core_y0 + round(($bus_y0 - 10.0) * $dbu)}]
+set bus_high [expr {$core_y0 + round(($bus_y1 + 10.0) * $dbu)}]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set sides {
   {ed_* ahb_* tck tms tdi tdo trst_n test_clk scan_* clk_* rst_*} north
