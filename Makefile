@@ -50,8 +50,10 @@ SIGNOFF_STEPS = schedule model-check final sign-off-run scan-shift phys-checks
 signoff:
 	tclsh scripts/run_steps.tcl $(SIGNOFF_STEPS)
 
+SIGNOFF_OUT = build/signoff/rodna_dcd
+
 sign-off-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)
 
 ci:
 	tclsh scripts/run_steps.tcl $(CI_STEPS)

@@ -29,3 +29,43 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend ::clock_muxes $inst
   }
 }
+
+# Global placement leaves a clock gate beside its enable logic, up to 700 um
+# from the registers that it clocks, and the gate's single-strength output
+# then drives the whole span to its subtree. Each gate is moved to the mean of
+# its sink pins (a macro gate to its A_BIST_CLK pin) ahead of the tree.
+set moved 0
+set far 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts [format "clock gates: %d moved to their sinks, farthest by %.0f um" $moved \
+  [expr {$far / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+detailed_placement

@@ -7,9 +7,5 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # the first route must end clean. 30 rounds leave room over pass-4's 20, after
 # which 36 edges at the pass-through pins remained.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The incremental reroute after the stage's repair_design never ended (over 1.5 h
-# in the maze router on pass-3, again on pass-4), so timing is repaired on the
-# routed database instead.
-export SKIP_INCREMENTAL_REPAIR = 1
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

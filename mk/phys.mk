@@ -2,9 +2,10 @@
 PHYS_MK := $(lastword $(MAKEFILE_LIST))
 FINAL_DIR ?= build/flow/results/ihp-sg13g2/rodna_dcd/base
 ODB ?= $(FINAL_DIR)/6_final.odb
-# without 6_final.spef give SPEF (and SPEF_FAST) from sign-off's parasitics folder
-SPEF ?= $(wildcard $(FINAL_DIR)/6_final.spef)
-SPEF_FAST ?=
+# sign-off's own extraction when a whole run has made it, else the flow's
+SIGNOFF_PARASITICS ?= build/signoff/rodna_dcd/parasitics
+SPEF ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef) $(wildcard $(FINAL_DIR)/6_final.spef))
+SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef)
 PHYS_DIR ?= build/phys
 PHYS_CHECKS = hold-area clock-tree floorplan-figures ir-bist
 

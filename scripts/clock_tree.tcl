@@ -98,6 +98,10 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 puts "corner $corner, func mode, parasitics $parasitics"
 
+# read_spef leaves the timing graph unbuilt, and a pin property queried
+# before any timing report then crashes OpenSTA
+report_worst_slack -max
+
 # walk a tree from its multiplexer through buffers, inverters and clock gates
 proc walk_tree {tree root_pin} {
   upvar #0 tree_$tree info
