@@ -188,6 +188,51 @@ global_connect
 set low [lsort -real [lmap key [array names ::sram_lead] {set ::sram_lead($key)}]]
 puts [format "sram clocks: leads %.3f to %.3f ns at the slow corner, %d trim buffers" [lindex $low 0] [lindex $low end] $added]
 
+# In the scan modes test_clk drives both trees, and the fabric tree is about
+# 1.7 ns shallower than the core tree, which breaks the test clock's port
+# skew. Delay cells on the fabric multiplexer's test input close the gap in
+# those modes alone.
+proc measure_test_clock {} {
+  set snapshot $::env(RESULTS_DIR)/4_1_test_clock.odb
+  write_db $snapshot
+  catch {exec env ODB=$snapshot CORNER=slow MODE=shift openroad -exit -no_init -no_splash \
+    $::env(RODNA_ROOT)/scripts/clock_tree.tcl 2>@1} output
+  file delete $snapshot
+  if {![regexp {test clock: core tree mean (\S+) ns, fabric tree mean (\S+) ns, gap (-?[0-9.]+) ns} $output -> core fabric gap]} {
+    error "test clock: the clock-tree check gave no gap\n$output"
+  }
+  puts [format "test clock: core %.3f ns, fabric %.3f ns, gap %.3f ns" $core $fabric $gap]
+  return $gap
+}
+
+set fabric_mux ""
+foreach inst $::clock_muxes {
+  if {[string match u_fab_clock_mux?u_cell [$inst getName]]} {
+    set fabric_mux $inst
+  }
+}
+if {$fabric_mux eq ""} {
+  error "test clock: no fabric clock multiplexer"
+}
+set delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set gap [measure_test_clock]
+  if {$gap < 0.3} break
+  set iterm [$fabric_mux findITerm A1]
+  for {set i 0} {$i < max(1, round($gap / 0.6))} {incr i} {
+    set input [$iterm getNet]
+    set delayed [clock_net test_clock_fabric_delay_$delay_cells]
+    $iterm disconnect
+    $iterm connect $delayed
+    set cell [add_buffer sg13g2_dlygate4sd3_1 test_clock_fabric_delay_${delay_cells}_cell \
+      [pin_location $iterm] $input $delayed]
+    $cell setDoNotTouch true
+    incr delay_cells
+  }
+}
+global_connect
+puts "test clock: $delay_cells delay cells ahead of the fabric multiplexer"
+
 foreach inst $::clock_muxes {
   $inst setDoNotTouch true
 }

@@ -1,4 +1,6 @@
 # usage, from the project's root: ODB=4_cts.odb [SPEF=slow.spef] openroad -exit -no_init -no_splash scripts/clock_tree.tcl
+# MODE=shift times both trees from test_clk and gives the gap between their means; SRAM
+# leads are judged in func mode only.
 # CORNER=slow or fast times one corner only. Without it the slow corner is checked here and
 # the fast corner's figures come from a second session, because clock latencies mix when
 # both corners share one. SPEF_FAST gives the fast corner its own parasitics.
@@ -79,8 +81,15 @@ foreach view $views {
 if {[catch {read_db $::env(ODB)} message]} {
   stop "cannot read $::env(ODB): $message"
 }
-if {[catch {read_sdc $root/constraints/func.sdc} message]} {
-  stop "func.sdc does not read: $message"
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+if {$mode ni {func shift}} {
+  stop "unknown mode $mode"
+}
+if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
+  stop "$mode.sdc does not read: $message"
 }
 if {$spef ne ""} {
   if {[catch {read_spef $spef} message]} {
@@ -96,7 +105,7 @@ if {$spef ne ""} {
 # the mode's 5% OCV derates come off, so that latencies are nominal
 unset_timing_derate
 set_propagated_clock [all_clocks]
-puts "corner $corner, func mode, parasitics $parasitics"
+puts "corner $corner, $mode mode, parasitics $parasitics"
 
 # read_spef leaves the timing graph unbuilt, and a pin property queried
 # before any timing report then crashes OpenSTA
@@ -210,7 +219,7 @@ foreach tree {core fabric} {
     lappend leads $lead
     set macro [lindex [split $name ./] 0]
     set port [get_property $pin lib_pin_name]
-    if {$corner eq "slow" && ($lead < 0.45 || $lead > 0.6)} {
+    if {$mode eq "func" && $corner eq "slow" && ($lead < 0.45 || $lead > 0.6)} {
       fail [format "%s %s lead %.3f ns, outside 0.45 to 0.6 ns" $macro $port $lead]
     } else {
       puts [format "  lead %-10s %-11s %6.3f ns (%s tree)" $macro $port $lead $tree]
@@ -224,16 +233,22 @@ if {[llength $leads]} {
   puts [format "SRAM clock lead at %s: min %.3f max %.3f ns" $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
+if {$mode eq "shift" && [dict size $register_mean] == 2} {
+  puts [format "test clock: core tree mean %.3f ns, fabric tree mean %.3f ns, gap %.3f ns" \
+    [dict get $register_mean core] [dict get $register_mean fabric] \
+    [expr {[dict get $register_mean core] - [dict get $register_mean fabric]}]]
+}
+
 # the fast corner in a session of its own, for its figures
 if {$second_session && [dict size $register_mean] < 2} {
   puts "fast corner skipped"
 } elseif {$second_session} {
   # its own failures repeat the slow corner's, since the tree is the same
-  set status [catch {exec env CORNER=fast openroad -exit -no_init -no_splash [info script] 2>@1} output]
+  set status [catch {exec env CORNER=fast MODE=$mode openroad -exit -no_init -no_splash [info script] 2>@1} output]
   set verdict ""
   foreach line [split $output \n] {
     if {[regexp {^clock_tree: (.*)$} $line -> verdict]} continue
-    if {[regexp {^(corner|core|fabric|  |SRAM)} $line]} {
+    if {[regexp {^(corner|core|fabric|  |SRAM|test clock)} $line]} {
       puts $line
     }
   }

@@ -1,0 +1,214 @@
+# Timing ECO on the routed database, with extracted parasitics in place of
+# the estimates that the earlier repairs saw. Only new, resized and moved
+# cells are placed again, and only their nets are routed again.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+set block [ord::get_db_block]
+
+set ::spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_spef $::spef
+}
+
+proc measure_leads {} {
+  set snapshot $::env(RESULTS_DIR)/5_2_route_leads.odb
+  write_db $snapshot
+  catch {exec env ODB=$snapshot SPEF=$::spef CORNER=slow openroad -exit -no_init -no_splash \
+    $::env(RODNA_ROOT)/scripts/clock_tree.tcl 2>@1} output
+  file delete $snapshot
+  set leads [dict create]
+  foreach line [split $output \n] {
+    if {[regexp {lead\s+(\S+)\s+(A_CLK|A_BIST_CLK)\s+(-?[0-9.]+) ns} $line -> macro pin lead] ||
+        [regexp {^FAIL (\S+) (A_CLK|A_BIST_CLK) lead (-?[0-9.]+) ns} $line -> macro pin lead]} {
+      dict set leads $macro [expr {$pin eq "A_CLK" ? "clock" : "gate"}] $lead
+    }
+  }
+  if {[dict size $leads] != 13} {
+    error "eco: the clock-tree check gave leads of [dict size $leads] SRAMs\n$output"
+  }
+  return $leads
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc delay_pin {iterm name} {
+  set block [ord::get_db_block]
+  set input [$iterm getNet]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $delayed
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $delayed
+}
+
+proc trims {pattern} {
+  return [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match $pattern [$inst getName]] ? $inst : [continue]}
+  }]]
+}
+
+proc report_slack {label} {
+  puts "eco: slack $label"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
+
+# snapshot of placement and connectivity
+proc net_key {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_key $net]
+}
+
+extract
+report_slack before
+# The SRAM clock branch was trimmed to its lead with placement parasitics,
+# and extraction takes 0.2 to 0.4 ns off the leads. Trim buffers (0.11 ns
+# each at the slow corner) come off a side's chain by the side's mean
+# shortfall, then single pins are trimmed to the aim.
+set aim $::env(SRAM_CLOCK_LEAD)
+set step 0.11
+set leads [measure_leads]
+dict for {macro pins} $leads {
+  puts [format "eco: %s lead A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
+  set side_net [[[$block findInst sram_clock_${macro}_u_macro_buffer] findITerm A] getNet]
+  dict lappend sides [string range [$side_net getName] 11 end] $macro
+}
+set removed 0
+set added 0
+dict for {side macros} $sides {
+  set values {}
+  foreach macro $macros {
+    lappend values {*}[dict values [dict get $leads $macro]]
+  }
+  set shortfall [expr {$aim - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  set chain [trims sram_clock_${side}_trim_*_buffer]
+  set count [expr {min([llength $chain], max(0, round($shortfall / $step)))}]
+  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    remove_buffer $inst
+  }
+  incr removed $count
+  foreach macro $macros {
+    foreach pin {clock gate} {
+      set lead [expr {[dict get $leads $macro $pin] + $count * $step}]
+      set name sram_clock_${macro}_u_macro_${pin}
+      if {$lead > $aim + 0.05} {
+        set iterm [[$block findInst $macro.u_macro] findITerm [expr {$pin eq "clock" ? "A_CLK" : "A_BIST_CLK"}]]
+        if {$pin eq "gate"} {
+          set iterm [[$block findInst $macro\_collar.u_macro_clock_gate.u_cell] findITerm CLK]
+        }
+        for {set i 0} {$i < round(($lead - $aim) / $step)} {incr i} {
+          delay_pin $iterm ${name}_eco_$i
+          incr added
+        }
+      } elseif {$lead < $aim - 0.05} {
+        set chain [trims ${name}_trim_*_buffer]
+        set count_pin [expr {min([llength $chain], round(($aim - $lead) / $step))}]
+        foreach inst [lrange $chain 0 [expr {$count_pin - 1}]] {
+          remove_buffer $inst
+        }
+        incr removed $count_pin
+      }
+    }
+  }
+}
+global_connect
+puts "eco: SRAM clock branch, $removed trim buffers removed, $added added"
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_slack "after repair, before legalizing"
+
+# legalize new and resized cells around the cells that stay
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] ||
+      [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isFixed]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set was [dict get $before_cells [$inst getName]]
+      if {[lrange $was 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]] || [lindex $was 0] ne [[$inst getMaster] getName]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: [llength $changed_cells] new or resized cells, $rerouted nets routed again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+
+extract
+report_slack after
+dict for {macro pins} [measure_leads] {
+  puts [format "eco: %s lead after A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
+}
+file delete $::spef
