@@ -4,11 +4,21 @@
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 set block [ord::get_db_block]
 
+# Extraction runs in a session of its own, since the detailed router stopped
+# on non-orthogonal wires (DRT-1010) after OpenRCX had read them in its session.
 set ::spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::spef
+  set snapshot $::env(RESULTS_DIR)/5_2_route_extract.odb
+  set script $::env(RESULTS_DIR)/5_2_route_extract.tcl
+  write_db $snapshot
+  set file [open $script w]
+  puts $file [list read_db $snapshot]
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $file [list write_spef $::spef]
+  close $file
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  file delete $snapshot $script
   read_spef $::spef
 }
 
