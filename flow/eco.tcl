@@ -1,7 +1,10 @@
 # Timing ECO on the routed database, with extracted parasitics in place of
 # the estimates that the earlier repairs saw. Only new, resized and moved
-# cells are placed again, and only their nets are routed again.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+# cells are placed again, and only their nets are routed again. It runs
+# ahead of the fill cells, in a session of its own: run after detailed
+# routing in the router's session, the second detailed_route crashed in pin
+# access (signal 11 in FlexGCWorker::initDesign).
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extraction runs in a session of its own, since the detailed router stopped

@@ -9,6 +9,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# timing ECO on the routed database with extracted parasitics
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+# timing ECO on the routed database with extracted parasitics, before the fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
