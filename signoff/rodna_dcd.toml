@@ -43,10 +43,10 @@ sdc = ["constraints/mbist.sdc"]
 # the six TopMetal2 taps of each rail, three north and three south, at their centres
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 434.327, 5.12], ["TopMetal2", 1302.72, 5.12], ["TopMetal2", 2171.113, 5.12],
-  ["TopMetal2", 434.327, 1635.4], ["TopMetal2", 1302.72, 1635.4], ["TopMetal2", 2171.113, 1635.4]]
-sources.VSS = [["TopMetal2", 434.327, 11.12], ["TopMetal2", 1302.72, 11.12], ["TopMetal2", 2171.113, 11.12],
-  ["TopMetal2", 434.327, 1629.4], ["TopMetal2", 1302.72, 1629.4], ["TopMetal2", 2171.113, 1629.4]]
+sources.VDD = [["TopMetal2", 433.84, 5.12], ["TopMetal2", 1301.52, 5.12], ["TopMetal2", 2169.2, 5.12],
+  ["TopMetal2", 433.84, 1631.62], ["TopMetal2", 1301.52, 1631.62], ["TopMetal2", 2169.2, 1631.62]]
+sources.VSS = [["TopMetal2", 433.84, 11.12], ["TopMetal2", 1301.52, 11.12], ["TopMetal2", 2169.2, 11.12],
+  ["TopMetal2", 433.84, 1625.62], ["TopMetal2", 1301.52, 1625.62], ["TopMetal2", 2169.2, 1625.62]]
 
 [[inserted]]
 hold = { scan_en = 0 }
