@@ -22,6 +22,29 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
+# The tree builder places the first buffer below a clock gate where the
+# gate's sinks centre, which can fall inside a macro, and legalizing then
+# moves it out across the macro (wc_c_b_collar on pass-6: 132 um, so the
+# gate's single-strength output drove 234 fF and clocked the collar 1.1 ns
+# late). Each gate's lone buffer goes back beside the gate.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set output [$inst findITerm GCLK]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$buffer getLocation] bx by
+  if {abs($bx - $x) + abs($by - $y) > 20 * $dbu} {
+    $buffer setLocation $x $y
+    incr pulled
+  }
+}
+detailed_placement
+puts "clock gates: $pulled first buffers moved beside their gates"
+
 # the macros with their two clock pins: A_CLK, and the CLK of the gate that drives A_BIST_CLK
 set root_net ""
 set ::sram_macros {}
