@@ -55,8 +55,13 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-proc delay_pin {iterm name} {
+proc delay_pin {iterm stem} {
   set block [ord::get_db_block]
+  set index 0
+  while {[$block findNet ${stem}_$index] ne "NULL" || [$block findInst ${stem}_${index}_buffer] ne "NULL"} {
+    incr index
+  }
+  set name ${stem}_$index
   set input [$iterm getNet]
   set delayed [odb::dbNet_create $block $name]
   $delayed setSigType CLOCK
@@ -138,7 +143,7 @@ dict for {side macros} $sides {
           set iterm [[$block findInst $macro\_collar.u_macro_clock_gate.u_cell] findITerm CLK]
         }
         for {set i 0} {$i < round(($lead - $aim) / $step)} {incr i} {
-          delay_pin $iterm ${name}_eco_$i
+          delay_pin $iterm ${name}_eco
           incr added
         }
       } elseif {$lead < $aim - 0.05} {
