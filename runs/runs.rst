@@ -96,8 +96,31 @@ Runs
      - not measured
      - not measured
 
+   * - pass-6
+     - cd04e4c
+     - GDS, ``make signoff`` end to end (DRC deck unfinished)
+     - -1.669 (extracted, sign-off)
+     - -109.2 (sign-off)
+     - -0.746 (slow), -0.242 (fast)
+     - 0
+     - 0 (router); deck unfinished
+     - 78,376
+     - 1.372
+   * - pass-7
+     - 2107626, ECO ahead of the fill (4118fe6)
+     - GDS with the ECO; sign-off slack, clocks and electrical only
+     - -1.386 (extracted, sign-off)
+     - -19.33 (sign-off)
+     - -0.021 (slow), +0.027 (fast)
+     - 0
+     - 0 (router)
+     - 78,483
+     - 1.373
+
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
 parasitics; from pass-1 on they are the flow's figures after the clock tree,
-with built trees. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
-``pass_2.rst``, ``pass_3.rst``.
+with built trees; where a row says sign-off, they are sign-off's extracted
+figures with 5% OCV and hold is given at the slow and fast corners. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
+``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
+recorded there too).

@@ -9,43 +9,56 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-4](runs/pass_4_layout.png)
+![layout of pass-6](runs/pass_6_layout.png)
 
-The design is **not signed off**. Run pass-4 (flow of commit e6f6158) is the
-first to reach GDS and a whole `signoff run`: routing, antennas, LVS, IR drop,
-power and the logic checks pass, but extracted timing misses badly (setup
--7.382 ns, hold -1.168 ns at the slow corner), the electrical and clock checks
-fail, and the DRC deck had not finished when the pass was recorded. Every open
-check stands in `signoff/pending` with its figure. `make signoff` has not run
-end to end in one go: pass-4's stages were built by `make final` in a worktree
-and sign-off was run on that build.
+The design is **not signed off**. Run pass-6 is the first `make signoff` run
+from a fresh clone (commit cd04e4c) with an empty build folder: synthesis to
+GDS and the whole `signoff run` in all four modes (`runs/pass_6.rst`). It was
+stopped while the DRC deck was still running, so drc, goals and the record
+did not finish; the scan shift simulation and the physical checks, which
+follow sign-off in `make signoff`, were run by their own make targets on the
+same build. Routing, antennas, LVS, the grid, power and every logic check
+pass. Extracted timing still misses (setup -1.669 ns and hold -0.746 ns at the
+slow corner), and the electrical and clock checks fail. Every open check
+stands in `signoff/pending` with its figure. The timing ECO on the routed
+database (commits 2505332 to 4118fe6) and the clock-gate buffer fix
+(c357324) came after pass-6 and are not in its figures.
 
 ## Targets and results
 
-Figures come from run pass-4 (`runs/pass_4.rst`): sign-off's extracted timing
-with 5% OCV, and the project's scripts on its `6_final.odb`.
+Figures come from run pass-6 (commit cd04e4c, `runs/pass_6.rst`): sign-off's
+extracted timing with 5% OCV, and the project's scripts on its `6_final.odb`
+with sign-off's extraction.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup WNS -7.382 ns (slow), -1.054 ns (typical), +2.306 ns (fast), func and mbist (miss) | `signoff` slack, pass-4 |
-| hold | no negative slack | -1.168 ns (slow), -0.718 ns (typical), -0.449 ns (fast), every mode (miss) | `signoff` slack, pass-4 |
-| test modes | 25 MHz test clock | setup +2.540 ns (slow) in shift and capture | `signoff` slack, pass-4 |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | inside the window, all 26 pins (estimated parasitics) | `clock_tree.tcl`, pass-4 |
-| clock tree | at most 8 sinks a driver | 8 at most (antenna diodes aside); core spread 0.957 ns (slow); port skew 1.072 ns against 0.5 (miss) | `clock_tree.tcl`, `signoff` clocks |
-| hold buffers | under 10% of cell area | 2.29% | `hold_area.tcl`, pass-4 |
-| scan | 8 chains within 1%, lockup latch between trees | 7 of 1,297 and one of 1,296 flops, one lockup latch | floorplan check, pass-4 placement; shift simulation on pass-3 |
-| outline | 1.6:1 at 52% | 2,574.72 x 1,610.28 um, 1.599:1; 59.0% after routing | `floorplan_figures.tcl`, pass-4 |
-| routing | Metal1 to Metal5 | no global-route overflow, no router violations, no antenna violations | pass-4, `signoff` routing and antenna |
-| DRC, LVS | clean | LVS pass; DRC not finished | `signoff`, pass-4 |
-| static IR drop | 1.6% | pass | `signoff` ir, pass-4 |
-| BIST power drop | 2% | 1.467% on VDD, group 2 | `ir_bist.tcl`, pass-4 |
+| core clock | 137 MHz (7.299 ns) | setup WNS -1.669 ns (slow, 277 endpoints), +1.542 ns (typical), +2.255 ns (fast) in func; -1.274 ns (slow) in mbist (miss) | `signoff` slack, pass-6 |
+| hold | no negative slack | -0.746 ns (slow), -0.405 ns (typical), -0.242 ns (fast), every mode (miss) | `signoff` slack, pass-6 |
+| test modes | 25 MHz test clock | setup +2.810 ns (slow) in shift and capture | `signoff` slack, pass-6 |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 0.053 to 0.447 ns with extraction (miss); 0.488 to 0.550 ns at the tree with placement parasitics | `clock_tree.tcl`, pass-6 |
+| clock tree | at most 8 sinks a driver | two drivers with 16 (miss); core tree spread 1.596 ns (slow); `clk_core` port skew passes; `test_clk` port skew 1.504 ns against 1.2 (miss) | `clock_tree.tcl`, `signoff` clocks |
+| hold buffers | under 10% of cell area | 2.92% (2,453 delay cells) | `hold_area.tcl`, pass-6 |
+| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error | scan shift simulation on pass-6's final netlist |
+| outline | 1.6:1 at 52% | core 2,572.32 x 1,606.50 um, 1.601:1; 59.3% after routing | `floorplan_figures.tcl`, pass-6 |
+| routing | Metal1 to Metal5 | no global-route overflow, no router violations, antenna check passes | pass-6, `signoff` routing and antenna |
+| DRC, LVS | clean | LVS pass; DRC deck not finished when the run was stopped | `signoff`, pass-6 |
+| static IR drop | 1.6% | 1.281% (VDD), 1.251% (VSS) at the six taps per rail; the whole run's ir check failed on taps placed for pass-4's die | `signoff` ir, pass-6 (rerun with commit b0af422) |
+| BIST power drop | 2% | 1.667% on VDD, group 1 | `ir_bist.tcl`, pass-6 |
 | lanes | 11 to 16 | 11 | `rtl/rodna_pkg.sv` |
 | cycles per bidirectional macroblock | at most 560 | 504 | `signoff` bench |
-| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-4 |
-| cells | about 31,000 placed (plan) | 78,209 standard cells after routing | `hold_area.tcl`, pass-4 |
-| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (three exclusions); pass | `signoff`, pass-4 |
-| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-4 |
-| equivalence, RTL match | proved | equiv pass (pass-4, pass-5); rtl fails on pass-4's synthesis, passes on pass-5 (commit dc7c1e5) | `signoff` |
+| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-6 |
+| cells | about 31,000 placed (plan) | 78,376 standard cells after routing | `hold_area.tcl`, pass-6 |
+| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); pass | `signoff`, pass-6 |
+| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-6 |
+| equivalence, RTL match | proved | equiv and rtl pass | `signoff`, pass-6 |
+
+Pass-7 is a trial from pass-6's placement with the test-clock delay cells
+and the ECO (commits 2107626 and 4118fe6); only sign-off's slack, clocks and
+electrical checks were run on it. Against pass-6 at the slow corner, setup
+WNS went from -1.669 to -1.386 ns (88 endpoints, TNS -19.33 ns), hold from
+-0.746 to -0.021 ns (one endpoint; +0.027 ns at the fast corner), and the
+`test_clk` port skew passes. Clock slew (533 ps against 150 at the typical
+corner), slew, capacitance and the 16-sink drivers still fail.
 
 ## Closed and open
 
@@ -56,23 +69,33 @@ Closed:
 - the testbench, coverage and mutants, in CI
 - the floorplan: banks that share write data share a channel, corridors inside
   the 1.6:1 outline, no routing overflow
-- routing, antennas, LVS, the grid, IR drop and power on pass-4
-- synthesis that keeps registers pairable with the RTL (rtl passes on pass-5)
+- `make signoff` from a clean checkout to GDS and through every sign-off check
+  but DRC (pass-6)
+- routing, antennas, LVS, the grid, IR drop, power, crossings, the logic
+  checks and the fast hold corner on pass-6
 
 Open (each stands in `signoff/pending` or below):
-- timing: cells in one macro channel drive cells in another, and the detour
-  is repaired nowhere, since the flow skips its repair after global routing
-  (setup -7.382 ns, 591 slew and 149 capacitance misses). A trial with that
-  repair back on, now that nothing overflows, finished in minutes and took the
-  flow's setup WNS from -1.904 to -0.405 ns.
-- hold and port skew: each collar's clock gate (`sg13g2_slgcp_1`) drives its
-  tree's root across a channel (228 fF), so collar registers clock up to
-  1.2 ns late (hold -1.168 ns, port skew 1.072 ns); test clock port skew
-  1.606 and 1.666 ns against 1.2
-- DRC: the deck had not finished on pass-4
-- `clock_tree.tcl` crashes in OpenSTA with the flow's `6_final.spef`, so its
-  figures are with estimated parasitics; the scan shift simulation has not run
-  on a routed netlist
+- setup, slew and capacitance: registers and gates drive loads that are routed
+  round the macros and were repaired only with global-route parasitics
+  (worst: `u_window_cache.head[11]` drives 365 fF). The ECO stage repairs
+  them with extracted parasitics; on pass-7 it took the flow's own figure
+  (no OCV) from -1.228 to -0.907 ns setup and from -0.694 to +0.018 ns hold.
+- hold and clock slew: where legalizing moved the first buffer below a clock
+  gate across a macro, the gate drives the detour (`cq_3_collar`: 218 fF,
+  1.16 ns), so collar registers clock late. Fixed in commit c357324, not yet
+  through a routed run.
+- clock routes round the macros: 154 clock nets route more than 100 um over
+  their bounding boxes, so extraction puts the core tree 1.1 ns later than the
+  tree builder's estimate and the SRAM leads fall short. The ECO retrims the
+  leads; keeping each collar's registers on one side of its macro is to do.
+- test clock port skew (1.504 ns against 1.2): fixed in commit 2505332 by delay
+  cells ahead of the fabric multiplexer, pass-7 trial below
+- DRC: the deck had not finished on pass-6 when the run was stopped (nor on
+  pass-4), so there is no count yet
+- slew at `_150288_/A` (4.9 ns), which the ECO's `repair_design` could not
+  buffer (RSZ-0075)
+- two clock-tree drivers with 16 sinks under
+  `u_pred_array.g_vbuf[1].g_group[1].group_clk`, not yet diagnosed
 - four mutants over all modules and four in control logic survive (the bars
   allow for them); one, the TAP bypass capture at Select-DR, can't change any
   output, since Capture-DR always follows and reloads the register
@@ -82,7 +105,8 @@ Open (each stands in `signoff/pending` or below):
   guards can't be reached by any input, so their lines are excluded from
   coverage with reasons; the handshake outputs hold their power-up value for
   up to four `clk_core` edges after `rst_core_n` falls (stated in the
-  interface chapter)
+  interface chapter); the supply taps in the sign-off configuration are
+  coordinates on the present die, and move if synthesis changes its size
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
@@ -102,11 +126,14 @@ four-state check, the floorplan check and `signoff run --early` on the placed
 database, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the design from a clean checkout to GDS
-(`make final`), runs the whole `signoff run signoff/rodna_dcd.toml`, the scan
+(`make final`, whose routing stage ends with a timing ECO on the extracted
+routed database, `flow/eco.tcl`), runs the whole
+`signoff run signoff/rodna_dcd.toml --record` into `build/signoff/rodna_dcd`,
+the scan
 shift simulation (`make scan-shift`, which also writes the chain order for the
 test program) and the project's physical checks (`make phys-checks`:
 hold-buffer area, clock tree and SRAM clock leads, floorplan figures, IR drop
-at BIST power). Flow stages are keyed on the content of their inputs
+at BIST power, all read with sign-off's extraction). Flow stages are keyed on the content of their inputs
 (`scripts/stage_stamps.tcl`), so a kept build folder reruns only what changed.
 Other targets: `make bench`, `make mutants`, `make coverage`, `make cases`
 (regenerates `tests/cases` from the model), `make tables`, and the flow's
