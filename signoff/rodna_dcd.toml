@@ -48,6 +48,12 @@ sources.VDD = [["TopMetal2", 433.84, 5.12], ["TopMetal2", 1301.52, 5.12], ["TopM
 sources.VSS = [["TopMetal2", 433.84, 11.12], ["TopMetal2", 1301.52, 11.12], ["TopMetal2", 2169.2, 11.12],
   ["TopMetal2", 433.84, 1625.62], ["TopMetal2", 1301.52, 1625.62], ["TopMetal2", 2169.2, 1625.62]]
 
+# The kit's main deck runs whole. Its extra rules (latch-up and the maximal deck),
+# which a release leaves out above 10,000 cells, had not ended after 2 h 20 min
+# on this 4.26 mm2 die (run pass-6); sign-off prints that they were left out.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
