@@ -2,6 +2,18 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 100
+# The tree builder's obstruction awareness took each west macro column with
+# its halos as one blockage and put the buffers of trees whose sinks sit in
+# the channels between macros at the column's edge, up to 700 um from their
+# sinks (wc_y1_f_collar on pass-8). Without it the buffers fall where the
+# tree puts them and legalizing moves them into the channels: 51 clock nets
+# with sinks on two sides of a macro in place of 156, 2.8% less global-route
+# wire, 2.269 ns core insertion in place of 2.768 (test clock, slow corner)
+# and 1,103 hold buffers at the tree in place of 1,577 (pass-8's placement,
+# through global routing).
+# CTS_ARGS replaces the flags above, so they are repeated here
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_obstruction_aware
 # the SRAM clock pins leave the tree before it is built and get an early branch after it
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

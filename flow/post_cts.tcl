@@ -42,6 +42,56 @@ foreach inst [$block getInsts] {
     incr pulled
   }
 }
+
+# Where an H-tree level's branch segments come out shorter than the buffer
+# distance, the tree builder leaves that level unbuffered, so one buffer
+# drives every leaf buffer below it (16 under
+# u_pred_array.g_vbuf[1].g_group[1].group_clk on pass-6), over the kit's
+# fanout limit of 8. Such a driver's loads are split by position, along the
+# longer side of their spread, into groups of at most eight, each behind a new
+# buffer at its loads' centre.
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne "" && [llength $loads] > 8 && [string match clkbuf_* [[$driver getInst] getName]]} {
+    lappend wide [list $net $driver $loads]
+  }
+}
+set split 0
+foreach entry $wide {
+  lassign $entry net driver loads
+  set points [lmap iterm $loads {list $iterm {*}[pin_location $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set groups [expr {([llength $points] + 7) / 8}]
+  set size [expr {([llength $points] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set group [lrange $points $first [expr {$first + $size - 1}]]
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]]] / [llength $group])}]
+    set output [clock_net clknet_split_$split]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    add_buffer sg13g2_buf_16 clkbuf_split_$split [list $x $y] $net $output
+    incr split
+  }
+}
+puts "clock tree: [llength $wide] drivers over 8 sinks split behind $split buffers"
 detailed_placement
 puts "clock gates: $pulled first buffers moved beside their gates"
 
