@@ -39,8 +39,13 @@ grt: cts
 	$(ORFS) grt
 	$(STAMPS) record $(WORK)
 
+# the ECO's first round runs once on the router's database, the second in the fill's hook
 route: grt
 	$(STAMPS) check $(WORK)
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	test -e $(RESULTS)/5_2_route_eco_1.done || { \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_route_eco_1 && \
+	  test -e $(RESULTS)/5_2_route_eco_1.done; }
 	$(ORFS) route
 	$(STAMPS) record $(WORK)
 
