@@ -157,7 +157,19 @@ dict for {side macros} $sides {
     }
   }
 }
+# global_connect skips cells marked dont_touch: pass-8's test-clock delay
+# cells, kept after the tree, reached sign-off with no supply
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch false
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch true
+}
 puts "eco: SRAM clock branch, $removed trim buffers removed, $added added"
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -220,8 +232,16 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+# rerouted long nets can break the antenna rule again (pass-8: one net at a
+# ratio of 243 after a single repair), so repair and route until none is left
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 4} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr antenna_rounds
+}
+if {[check_antennas]} {
+  puts "eco: antenna violations left after $antenna_rounds repairs"
 }
 
 extract
