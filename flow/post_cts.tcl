@@ -288,6 +288,7 @@ if {$fabric_mux eq ""} {
   error "test clock: no fabric clock multiplexer"
 }
 set delay_cells 0
+set ::test_clock_delay_cells {}
 for {set round 0} {$round < 4} {incr round} {
   set gap [measure_test_clock]
   if {$gap < 0.3} break
@@ -299,11 +300,16 @@ for {set round 0} {$round < 4} {incr round} {
     $iterm connect $delayed
     set cell [add_buffer sg13g2_dlygate4sd3_1 test_clock_fabric_delay_${delay_cells}_cell \
       [pin_location $iterm] $input $delayed]
-    $cell setDoNotTouch true
+    lappend ::test_clock_delay_cells $cell
     incr delay_cells
   }
 }
+# kept only once they are joined to the supplies, which global_connect skips
+# on cells marked dont_touch
 global_connect
+foreach cell $::test_clock_delay_cells {
+  $cell setDoNotTouch true
+}
 puts "test clock: $delay_cells delay cells ahead of the fabric multiplexer"
 
 foreach inst $::clock_muxes {
