@@ -54,6 +54,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/preserve.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/taps.tcl
 

@@ -21,7 +21,8 @@ foreach net_name {VDD VSS} {
   foreach side $sides {
     lassign $side y0 y1 x_min x_max
     foreach share {0.1667 0.5 0.8333} {
-      set x [expr {round($share * $die_width) - $tap_width / 2}]
+      # on the 10 nm grid: pass-8's pins off the kit's 5 nm drawing grid broke topmetal2_pin_Offgrid
+      set x [expr {round($share * $die_width / 10.0) * 10 - $tap_width / 2}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer $x $y0 [expr {$x + $tap_width}] $y1
       $pin setPlacementStatus FIRM
