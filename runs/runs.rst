@@ -116,6 +116,16 @@ Runs
      - 0 (router)
      - 78,483
      - 1.373
+   * - pass-8
+     - bb24b68
+     - GDS, ``make signoff`` end to end, DRC included
+     - -0.528 (extracted, sign-off)
+     - -24.19 (sign-off)
+     - -0.021 (slow), +0.029 (fast)
+     - 0
+     - 353 (deck: ``NW.b1`` 321, ``topmetal2_pin_Offgrid`` 32); 0 (router)
+     - 78,235
+     - 1.368
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -123,4 +133,4 @@ parasitics; from pass-1 on they are the flow's figures after the clock tree,
 with built trees; where a row says sign-off, they are sign-off's extracted
 figures with 5% OCV and hold is given at the slow and fast corners. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
-recorded there too).
+recorded there too), ``pass_8.rst``.

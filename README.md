@@ -9,56 +9,48 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-6](runs/pass_6_layout.png)
+![layout of pass-8](runs/pass_8_layout.png)
 
-The design is **not signed off**. Run pass-6 is the first `make signoff` run
-from a fresh clone (commit cd04e4c) with an empty build folder: synthesis to
-GDS and the whole `signoff run` in all four modes (`runs/pass_6.rst`). It was
-stopped while the DRC deck was still running, so drc, goals and the record
-did not finish; the scan shift simulation and the physical checks, which
-follow sign-off in `make signoff`, were run by their own make targets on the
-same build. Routing, antennas, LVS, the grid, power and every logic check
-pass. Extracted timing still misses (setup -1.669 ns and hold -0.746 ns at the
-slow corner), and the electrical and clock checks fail. Every open check
-stands in `signoff/pending` with its figure. The timing ECO on the routed
-database (commits 2505332 to 4118fe6) and the clock-gate buffer fix
-(c357324) came after pass-6 and are not in its figures.
+The design is **not signed off**. Run pass-8 is `make signoff` from a fresh
+clone (commit bb24b68) with an empty build folder, run to its end: synthesis
+to GDS with the timing ECO, the whole `signoff run` in all four modes with
+DRC and LVS, the scan shift simulation and the physical checks
+(`runs/pass_8.rst`). LVS, routing, power, crossings and every logic check
+pass. Setup misses by 0.528 ns at the slow corner and hold by 0.021 ns on
+one pin; DRC has 353 markers in two rules; the clock, electrical, grid,
+antenna and IR checks fail. Every open check stands in `signoff/pending`
+with its figure. The kit's extra DRC rules are left out, as a release does
+above 10,000 cells: on pass-6 they had not ended after 2 h 20 min. The fixes
+that pass-8 called for (commits 481ad67 to 38eb978) came after it and are not
+in its figures.
 
 ## Targets and results
 
-Figures come from run pass-6 (commit cd04e4c, `runs/pass_6.rst`): sign-off's
+Figures come from run pass-8 (commit bb24b68, `runs/pass_8.rst`): sign-off's
 extracted timing with 5% OCV, and the project's scripts on its `6_final.odb`
 with sign-off's extraction.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup WNS -1.669 ns (slow, 277 endpoints), +1.542 ns (typical), +2.255 ns (fast) in func; -1.274 ns (slow) in mbist (miss) | `signoff` slack, pass-6 |
-| hold | no negative slack | -0.746 ns (slow), -0.405 ns (typical), -0.242 ns (fast), every mode (miss) | `signoff` slack, pass-6 |
-| test modes | 25 MHz test clock | setup +2.810 ns (slow) in shift and capture | `signoff` slack, pass-6 |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 0.053 to 0.447 ns with extraction (miss); 0.488 to 0.550 ns at the tree with placement parasitics | `clock_tree.tcl`, pass-6 |
-| clock tree | at most 8 sinks a driver | two drivers with 16 (miss); core tree spread 1.596 ns (slow); `clk_core` port skew passes; `test_clk` port skew 1.504 ns against 1.2 (miss) | `clock_tree.tcl`, `signoff` clocks |
-| hold buffers | under 10% of cell area | 2.92% (2,453 delay cells) | `hold_area.tcl`, pass-6 |
-| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error | scan shift simulation on pass-6's final netlist |
-| outline | 1.6:1 at 52% | core 2,572.32 x 1,606.50 um, 1.601:1; 59.3% after routing | `floorplan_figures.tcl`, pass-6 |
-| routing | Metal1 to Metal5 | no global-route overflow, no router violations, antenna check passes | pass-6, `signoff` routing and antenna |
-| DRC, LVS | clean | LVS pass; DRC deck not finished when the run was stopped | `signoff`, pass-6 |
-| static IR drop | 1.6% | 1.281% (VDD), 1.251% (VSS) at the six taps per rail; the whole run's ir check failed on taps placed for pass-4's die | `signoff` ir, pass-6 (rerun with commit b0af422) |
-| BIST power drop | 2% | 1.667% on VDD, group 1 | `ir_bist.tcl`, pass-6 |
+| core clock | 137 MHz (7.299 ns) | setup WNS -0.528 ns (slow, 127 endpoints), +1.579 ns (typical), +2.286 ns (fast) in func; -0.503 ns (slow) in mbist (miss) | `signoff` slack, pass-8 |
+| hold | no negative slack | -0.021 ns (slow, one endpoint), +0.031 ns (typical), +0.029 ns (fast), every mode (miss) | `signoff` slack, pass-8 |
+| test modes | 25 MHz test clock | setup +2.824 ns (slow) in shift and capture | `signoff` slack, pass-8 |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 16 of 26 pins inside; the west column's `A_BIST_CLK` pins 0.270 to 0.299 ns (miss) | `clock_tree.tcl`, pass-8 |
+| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | two drivers with 16 (miss); clock slew 385.77 ps on 146 pins (miss); core tree spread 1.131 ns (slow); port skew passes for every clock | `clock_tree.tcl`, `signoff` clocks |
+| hold buffers | under 10% of cell area | 2.54% (2,127 delay cells) | `hold_area.tcl`, pass-8 |
+| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error | scan shift simulation on pass-8's final netlist |
+| outline | 1.6:1 at 52% | core 2,572.32 x 1,606.50 um, 1.601:1; 59.2% after routing | `floorplan_figures.tcl`, pass-8 |
+| routing | Metal1 to Metal5 | no global-route overflow, no router violations; one antenna net at a ratio of 243 (miss) | pass-8, `signoff` routing and antenna |
+| DRC, LVS | clean | DRC 353 markers: `NW.b1` 321, `topmetal2_pin_Offgrid` 32 (miss); LVS pass, 12 of 12 | `signoff` drc and lvs, pass-8 |
+| static IR drop | 1.6% | no figure: ir stopped on two delay cells with no supply (error); pass-6 read 1.281% (VDD) and 1.251% (VSS) | `signoff` ir |
+| BIST power drop | 2% | 1.825% on VDD, group 1 | `ir_bist.tcl`, pass-8 |
 | lanes | 11 to 16 | 11 | `rtl/rodna_pkg.sv` |
 | cycles per bidirectional macroblock | at most 560 | 504 | `signoff` bench |
-| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-6 |
-| cells | about 31,000 placed (plan) | 78,376 standard cells after routing | `hold_area.tcl`, pass-6 |
-| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); pass | `signoff`, pass-6 |
-| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-6 |
-| equivalence, RTL match | proved | equiv and rtl pass | `signoff`, pass-6 |
-
-Pass-7 is a trial from pass-6's placement with the test-clock delay cells
-and the ECO (commits 2107626 and 4118fe6); only sign-off's slack, clocks and
-electrical checks were run on it. Against pass-6 at the slow corner, setup
-WNS went from -1.669 to -1.386 ns (88 endpoints, TNS -19.33 ns), hold from
--0.746 to -0.021 ns (one endpoint; +0.027 ns at the fast corner), and the
-`test_clk` port skew passes. Clock slew (533 ps against 150 at the typical
-corner), slew, capacitance and the 16-sink drivers still fail.
+| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-8 |
+| cells | about 31,000 placed (plan) | 78,235 standard cells after routing | `signoff` placement, pass-8 |
+| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); pass | `signoff`, pass-8 |
+| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-8 |
+| equivalence, RTL match | proved | equiv and rtl pass | `signoff`, pass-8 |
 
 ## Closed and open
 
@@ -69,33 +61,34 @@ Closed:
 - the testbench, coverage and mutants, in CI
 - the floorplan: banks that share write data share a channel, corridors inside
   the 1.6:1 outline, no routing overflow
-- `make signoff` from a clean checkout to GDS and through every sign-off check
-  but DRC (pass-6)
-- routing, antennas, LVS, the grid, IR drop, power, crossings, the logic
-  checks and the fast hold corner on pass-6
+- `make signoff` from a clean checkout to GDS and through every sign-off
+  check, DRC included (pass-8)
+- routing, LVS, power, crossings, the logic checks, the test clock's port skew
+  and the fast and typical hold corners on pass-8
 
 Open (each stands in `signoff/pending` or below):
-- setup, slew and capacitance: registers and gates drive loads that are routed
-  round the macros and were repaired only with global-route parasitics
-  (worst: `u_window_cache.head[11]` drives 365 fF). The ECO stage repairs
-  them with extracted parasitics; on pass-7 it took the flow's own figure
-  (no OCV) from -1.228 to -0.907 ns setup and from -0.694 to +0.018 ns hold.
-- hold and clock slew: where legalizing moved the first buffer below a clock
-  gate across a macro, the gate drives the detour (`cq_3_collar`: 218 fF,
-  1.16 ns), so collar registers clock late. Fixed in commit c357324, not yet
-  through a routed run.
-- clock routes round the macros: 154 clock nets route more than 100 um over
-  their bounding boxes, so extraction puts the core tree 1.1 ns later than the
-  tree builder's estimate and the SRAM leads fall short. The ECO retrims the
-  leads; keeping each collar's registers on one side of its macro is to do.
-- test clock port skew (1.504 ns against 1.2): fixed in commit 2505332 by delay
-  cells ahead of the fabric multiplexer, pass-7 trial below
-- DRC: the deck had not finished on pass-6 when the run was stopped (nor on
-  pass-4), so there is no count yet
-- slew at `_150288_/A` (4.9 ns), which the ECO's `repair_design` could not
-  buffer (RSZ-0075)
-- two clock-tree drivers with 16 sinks under
-  `u_pred_array.g_vbuf[1].g_group[1].group_clk`, not yet diagnosed
+- setup, slew and capacitance: registers and single-strength buffers drive
+  loads routed round the macros (worst: `u_window_cache.head[11]` drives
+  279 fF). The ECO's one round reached +0.033 ns before its own routing and
+  -0.853 ns after (flow extraction, no OCV); commit 3ad08b8 adds a second
+  round in a session of its own. `_150286_` drives `_150288_` from one
+  channel to the next across two macros (4.665 ns slew), and repair cannot
+  buffer that net (RSZ-0075).
+- clock slew (385.77 ps against 150) and spread: the tree builder put the
+  buffers of channel trees at the macro columns' edge; commit 481ad67 builds
+  the tree without obstruction awareness (on pass-8's placement: 51 clock nets
+  across a macro in place of 156, core insertion 2.269 ns in place of 2.768)
+- two clock-tree drivers with 16 sinks, where an H-tree level was left
+  unbuffered: commit 481ad67 splits them
+- the two test-clock delay cells had no supply (grid, ir), since
+  `global_connect` skips cells marked dont_touch: commits f0ab52e and 67f9649
+- one antenna net after the ECO: commit f0ab52e repairs until none is left
+- DRC: `NW.b1` at the SRAMs' top edges and the off-grid TopMetal2 supply
+  pins: commit 38eb978
+- SRAM clock leads: the west column's `A_BIST_CLK` gates stay short with no
+  trim buffer left to remove
+- not run: the kit's extra DRC rules (`decks.extra_rules = false`, as at a
+  release above 10,000 cells) and its density rules (no metal fill yet)
 - four mutants over all modules and four in control logic survive (the bars
   allow for them); one, the TAP bypass capture at Select-DR, can't change any
   output, since Capture-DR always follows and reloads the register
