@@ -81,6 +81,51 @@ proc trims {pattern} {
   }]]
 }
 
+# Weak drivers of long routed nets on paths that still miss setup: repair
+# cannot buffer some of these nets (RSZ-0075: pass-9's worst path, an
+# o21ai_1 and a nand3_1 driving 234 and 208 fF at 3.5 and 3.2 ns of slew)
+# and has no larger size of those gates, so a strong buffer beside the
+# driver takes the wire. insert_buffer leaves the loads on the routed net,
+# whose extracted parasitics then stay right, and gives the driver a new
+# short net. On pass-9's routed database, before routing again: repair
+# alone -1.758 ns; with one set of 10 drivers and a second repair, -1.086.
+proc isolate_weak_drivers {} {
+  set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+  set round 1
+  while {[lsearch -glob $names eco_${round}_isolate_*] >= 0} {
+    incr round
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {![regexp {_[12]$} $cell] || [get_property $pin slew_max] < 0.8} continue
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  set added 0
+  dict for {name pin} $drivers {
+    # by object: names with escaped brackets are not found by name in the database
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getInst] isDoNotTouch]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set stem eco_${round}_isolate_$added
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${stem}_buffer -net_name ${stem}_net
+    incr added
+  }
+  puts "eco: set $round, $added weak drivers of failing paths isolated behind sg13g2_buf_8"
+  return $added
+}
+
 proc report_slack {label} {
   puts "eco: slack $label"
   report_worst_slack -max -digits 3
@@ -178,6 +223,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -verbose
+# each repair uncovers further weak drivers (pass-9: 10, then 8)
+for {set sets 0} {$sets < 3 && [isolate_weak_drivers] > 0} {incr sets} {
+  repair_timing -setup -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
 
