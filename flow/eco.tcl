@@ -140,6 +140,12 @@ proc net_key {net} {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
+# an earlier version of this ECO left standard cells locked
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -230,22 +236,28 @@ for {set sets 0} {$sets < 3 && [isolate_weak_drivers] > 0} {incr sets} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
 
-# legalize new and resized cells around the cells that stay
+# legalize new and resized cells around the cells that stay. Cells are
+# locked for it and freed after by list: isFixed is true of a locked cell,
+# and a test on it left every cell locked, so that on pass-9 the second
+# round's resized cells could not move and overlapped their neighbours.
 set changed_cells {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name] ||
       [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
     lappend changed_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isFixed]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
