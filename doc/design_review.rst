@@ -118,8 +118,8 @@ their stage. A run that does not exist yet is marked pending.
        corner.
      - minor
      - The fast hold corner is defined as that pair.
-     - sign-off ``corners`` and ``slack`` at the fast corner (runs pass-6 and
-       pass-8)
+     - sign-off ``corners`` and ``slack`` at the fast corner (runs pass-6,
+       pass-8 and pass-10)
    * - S1
      - A vector is applied literally to blocks of the other organization. A
        field vector of +16 on frame rows moves 8 frame lines instead of 16, and
@@ -153,7 +153,7 @@ their stage. A run that does not exist yet is marked pending.
        ``test_clk``.
      - ``signoff --early`` in capture mode (constraints), sign-off ``slack``
        in capture mode (run pass-6: setup +2.810 ns at the slow corner; run
-       pass-8: +2.824 ns)
+       pass-8: +2.824 ns; run pass-10: +2.830 ns)
    * - S5
      - New frame-buffer addresses written while earlier pictures are queued had
        no defined effect.

@@ -128,7 +128,8 @@ Checks (report of the run, ``signoff`` 1.6d):
   worst ``wc_y1_f_collar.read_data[20]``), electrical (0 of 37: slew over
   the limit on 166 pins at the slow corner, worst ``_150288_/A`` 4.665 ns
   against 2.507; capacitance on 72, worst ``fanout36985/X`` 466 fF against
-  300; fanout 16 on two tree drivers), drc (353 markers, below)
+  300; fanout 16 on two tree drivers; two scan inputs, ``scan_in[0]`` and
+  ``scan_in[4]``, reach logic with no buffer), drc (353 markers, below)
 - failed: grid (4 supply pins of the two test-clock delay cells on no net),
   antenna (``net31964`` on Metal3 at ``_205464_/B``, ratio 243.4 against
   200), goals and record (only because their pending rows from pass-6 had

@@ -126,6 +126,26 @@ Runs
      - 353 (deck: ``NW.b1`` 321, ``topmetal2_pin_Offgrid`` 32); 0 (router)
      - 78,235
      - 1.368
+   * - pass-9
+     - 3ad08b8, ECO from f0ab52e, second round again with 2d4087b
+     - routing with both ECO rounds (trial; no sign-off)
+     - -0.057 (flow extraction, no OCV)
+     - -0.084
+     - +0.050 (flow)
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - pass-10
+     - 38eb978, brought to 2d4087b before the ECO
+     - GDS, ``make signoff`` end to end
+     - -0.773 (extracted, sign-off)
+     - -20.11 (sign-off)
+     - +0.124 (slow), +0.045 (fast)
+     - 0
+     - 0 (deck and router)
+     - 77,782
+     - 1.359
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -133,4 +153,4 @@ parasitics; from pass-1 on they are the flow's figures after the clock tree,
 with built trees; where a row says sign-off, they are sign-off's extracted
 figures with 5% OCV and hold is given at the slow and fast corners. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
-recorded there too), ``pass_8.rst``.
+recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``.

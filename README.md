@@ -9,48 +9,54 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-8](runs/pass_8_layout.png)
+![layout of pass-10](runs/pass_10_layout.png)
 
-The design is **not signed off**. Run pass-8 is `make signoff` from a fresh
-clone (commit bb24b68) with an empty build folder, run to its end: synthesis
-to GDS with the timing ECO, the whole `signoff run` in all four modes with
-DRC and LVS, the scan shift simulation and the physical checks
-(`runs/pass_8.rst`). LVS, routing, power, crossings and every logic check
-pass. Setup misses by 0.528 ns at the slow corner and hold by 0.021 ns on
-one pin; DRC has 353 markers in two rules; the clock, electrical, grid,
-antenna and IR checks fail. Every open check stands in `signoff/pending`
-with its figure. The kit's extra DRC rules are left out, as a release does
-above 10,000 cells: on pass-6 they had not ended after 2 h 20 min. The fixes
-that pass-8 called for (commits 481ad67 to 38eb978) came after it and are not
-in its figures.
+The design is **not signed off**. Run pass-10 is `make signoff` from a fresh
+clone with an empty build folder, run to its end: synthesis to GDS with the
+two-round timing ECO, the whole `signoff run` in all four modes, the scan
+shift simulation and the physical checks (`runs/pass_10.rst`). The clone was
+made at commit 38eb978 and brought to 2d4087b before the ECO ran; the commits
+between change only the ECO script, so the run's files are those of 2d4087b.
+DRC (the kit's main deck, 590 rules) and LVS are clean, and routing, antennas,
+the grid, static IR drop, power, crossings, hold in every mode and corner and
+every logic check pass. Setup misses by 0.773 ns at the slow corner on 85
+endpoints, and the clock-slew and electrical checks fail; each stands in
+`signoff/pending` with its figure. The run's sign-off verdict reads FAIL
+only because `signoff/pending` still held pass-8's rows for drc, grid,
+antenna and ir, which pass-10 passes and which are now removed. The kit's
+extra DRC rules are left out, as a release does above 10,000 cells: on pass-6
+they had not ended after 2 h 20 min. Pass-8 (commit bb24b68,
+`runs/pass_8.rst`) is the first run that went through every check, and
+pass-9 (`runs/pass_9.rst`) a trial of the tree and ECO fixes.
 
 ## Targets and results
 
-Figures come from run pass-8 (commit bb24b68, `runs/pass_8.rst`): sign-off's
-extracted timing with 5% OCV, and the project's scripts on its `6_final.odb`
-with sign-off's extraction.
+Figures come from run pass-10 (commit 2d4087b, `runs/pass_10.rst`):
+sign-off's extracted timing with 5% OCV, and the project's scripts on its
+`6_final.odb` with sign-off's extraction.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup WNS -0.528 ns (slow, 127 endpoints), +1.579 ns (typical), +2.286 ns (fast) in func; -0.503 ns (slow) in mbist (miss) | `signoff` slack, pass-8 |
-| hold | no negative slack | -0.021 ns (slow, one endpoint), +0.031 ns (typical), +0.029 ns (fast), every mode (miss) | `signoff` slack, pass-8 |
-| test modes | 25 MHz test clock | setup +2.824 ns (slow) in shift and capture | `signoff` slack, pass-8 |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 16 of 26 pins inside; the west column's `A_BIST_CLK` pins 0.270 to 0.299 ns (miss) | `clock_tree.tcl`, pass-8 |
-| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | two drivers with 16 (miss); clock slew 385.77 ps on 146 pins (miss); core tree spread 1.131 ns (slow); port skew passes for every clock | `clock_tree.tcl`, `signoff` clocks |
-| hold buffers | under 10% of cell area | 2.54% (2,127 delay cells) | `hold_area.tcl`, pass-8 |
-| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error | scan shift simulation on pass-8's final netlist |
-| outline | 1.6:1 at 52% | core 2,572.32 x 1,606.50 um, 1.601:1; 59.2% after routing | `floorplan_figures.tcl`, pass-8 |
-| routing | Metal1 to Metal5 | no global-route overflow, no router violations; one antenna net at a ratio of 243 (miss) | pass-8, `signoff` routing and antenna |
-| DRC, LVS | clean | DRC 353 markers: `NW.b1` 321, `topmetal2_pin_Offgrid` 32 (miss); LVS pass, 12 of 12 | `signoff` drc and lvs, pass-8 |
-| static IR drop | 1.6% | no figure: ir stopped on two delay cells with no supply (error); pass-6 read 1.281% (VDD) and 1.251% (VSS) | `signoff` ir |
-| BIST power drop | 2% | 1.825% on VDD, group 1 | `ir_bist.tcl`, pass-8 |
+| core clock | 137 MHz (7.299 ns) | setup WNS -0.773 ns (slow, 85 endpoints, -20.11 ns in all), +1.566 ns (typical), +2.262 ns (fast) in func; the same in mbist (61 endpoints) (miss) | `signoff` slack, pass-10 |
+| hold | no negative slack | +0.124 ns (slow), +0.090 ns (typical), +0.043 ns (fast), every mode | `signoff` slack, pass-10 |
+| test modes | 25 MHz test clock | setup +2.830 ns (slow) in shift and capture | `signoff` slack, pass-10 |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 20 of 26 pins inside; six `A_BIST_CLK` pins 0.381 to 0.446 ns (miss) | `clock_tree.tcl`, pass-10 |
+| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | at most 8; clock slew 344 ps on 6 of 10,371 pins (miss); core tree spread 0.743 ns (slow); port skew passes for every clock | `clock_tree.tcl`, `signoff` clocks |
+| hold buffers | under 10% of cell area | 2.27% (1,888 delay cells) | `hold_area.tcl`, pass-10 |
+| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error | scan shift simulation on pass-10's final netlist |
+| outline | 1.6:1 at 52% | core 2,572.32 x 1,606.50 um, 1.601:1; 59.0% after routing | `floorplan_figures.tcl`, pass-10 |
+| routing | Metal1 to Metal5 | no global-route overflow, no router violations, no antenna violation | pass-10, `signoff` routing and antenna |
+| DRC, LVS | clean | DRC 0 markers (main deck; extra rules not run); LVS pass, 12 of 12 | `signoff` drc and lvs, pass-10 |
+| static IR drop | 1.6% | 1.225% (VDD), 1.210% (VSS) at the six taps per rail | `signoff` ir, pass-10 |
+| BIST power drop | 2% | 1.450% on VDD, group 2 | `ir_bist.tcl`, pass-10 |
+| electrical | Liberty and SDC limits | slew over the limit on 133 pins (slow), capacitance on 73, four scan inputs without a port buffer (miss) | `signoff` electrical, pass-10 |
 | lanes | 11 to 16 | 11 | `rtl/rodna_pkg.sv` |
 | cycles per bidirectional macroblock | at most 560 | 504 | `signoff` bench |
-| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-8 |
-| cells | about 31,000 placed (plan) | 78,235 standard cells after routing | `signoff` placement, pass-8 |
-| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); pass | `signoff`, pass-8 |
-| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-8 |
-| equivalence, RTL match | proved | equiv and rtl pass | `signoff`, pass-8 |
+| macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | pass-10 |
+| cells | about 31,000 placed (plan) | 77,782 standard cells after routing | `signoff` placement, pass-10 |
+| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); pass | `signoff`, pass-10 |
+| netlists | bench on synthesized and final netlists | pass | `signoff` gatesim, pass-10 |
+| equivalence, RTL match | proved | equiv and rtl pass | `signoff`, pass-10 |
 
 ## Closed and open
 
@@ -62,31 +68,21 @@ Closed:
 - the floorplan: banks that share write data share a channel, corridors inside
   the 1.6:1 outline, no routing overflow
 - `make signoff` from a clean checkout to GDS and through every sign-off
-  check, DRC included (pass-8)
-- routing, LVS, power, crossings, the logic checks, the test clock's port skew
-  and the fast and typical hold corners on pass-8
+  check (pass-8, pass-10)
+- on pass-10: DRC (main deck) and LVS, routing and antennas, the grid, static
+  IR drop, power, crossings, hold in every mode and corner, at most 8 sinks a
+  clock driver, the test clock's port skew, and every logic check
 
 Open (each stands in `signoff/pending` or below):
-- setup, slew and capacitance: registers and single-strength buffers drive
-  loads routed round the macros (worst: `u_window_cache.head[11]` drives
-  279 fF). The ECO's one round reached +0.033 ns before its own routing and
-  -0.853 ns after (flow extraction, no OCV); commit 3ad08b8 adds a second
-  round in a session of its own. `_150286_` drives `_150288_` from one
-  channel to the next across two macros (4.665 ns slew), and repair cannot
-  buffer that net (RSZ-0075).
-- clock slew (385.77 ps against 150) and spread: the tree builder put the
-  buffers of channel trees at the macro columns' edge; commit 481ad67 builds
-  the tree without obstruction awareness (on pass-8's placement: 51 clock nets
-  across a macro in place of 156, core insertion 2.269 ns in place of 2.768)
-- two clock-tree drivers with 16 sinks, where an H-tree level was left
-  unbuffered: commit 481ad67 splits them
-- the two test-clock delay cells had no supply (grid, ir), since
-  `global_connect` skips cells marked dont_touch: commits f0ab52e and 67f9649
-- one antenna net after the ECO: commit f0ab52e repairs until none is left
-- DRC: `NW.b1` at the SRAMs' top edges and the off-grid TopMetal2 supply
-  pins: commit 38eb978
-- SRAM clock leads: the west column's `A_BIST_CLK` gates stay short with no
-  trim buffer left to remove
+- setup at the slow corner (-0.773 ns, 85 endpoints) and slew and
+  capacitance (133 and 73 pins): single-strength gates drive long nets routed
+  round the macros. The ECO's repair met them with estimates for the nets it
+  had changed, so its isolation of weak drivers, which looks only at failing
+  paths, found none in either round. Isolating weak drivers by their
+  extracted slew ahead of repair is the next step.
+- clock slew on six `u_passthru` registers (344 ps against 150)
+- four scan inputs reach logic with no port buffer
+- six SRAM `A_BIST_CLK` leads 0.004 to 0.069 ns short of 0.45 ns
 - not run: the kit's extra DRC rules (`decks.extra_rules = false`, as at a
   release above 10,000 cells) and its density rules (no metal fill yet)
 - four mutants over all modules and four in control logic survive (the bars
@@ -99,7 +95,9 @@ Open (each stands in `signoff/pending` or below):
   coverage with reasons; the handshake outputs hold their power-up value for
   up to four `clk_core` edges after `rst_core_n` falls (stated in the
   interface chapter); the supply taps in the sign-off configuration are
-  coordinates on the present die, and move if synthesis changes its size
+  coordinates on the present die, and move if synthesis changes its size;
+  the flow's hold repair at global routing stops on scan inputs that
+  sign-off, one corner at a time, finds met
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
@@ -119,8 +117,9 @@ four-state check, the floorplan check and `signoff run --early` on the placed
 database, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the design from a clean checkout to GDS
-(`make final`, whose routing stage ends with a timing ECO on the extracted
-routed database, `flow/eco.tcl`), runs the whole
+(`make final`, whose routing stage ends with two rounds of timing ECO on the
+extracted routed database, `flow/eco.tcl`, the first in a session of its own,
+`flow/eco_round.tcl`, and the second as the fill step's hook), runs the whole
 `signoff run signoff/rodna_dcd.toml --record` into `build/signoff/rodna_dcd`,
 the scan
 shift simulation (`make scan-shift`, which also writes the chain order for the
