@@ -123,7 +123,10 @@ Checks (``signoff`` 1.6d):
 - drc: the deck ran 590 KLayout rules, 0 markers; grid: every supply pin on
   its net; antenna: 0 nets; ir: 1.225% on VDD and 1.210% on VSS against 1.6%.
   These four items pass; the checks reported fail only because their
-  pass-8 rows were still in ``signoff/pending``, which now drops them.
+  pass-8 rows were still in ``signoff/pending``, which now drops them. With
+  the new list, ``signoff run --only antenna,grid,ir,slack,clocks,electrical``
+  on pass-10's build passed antenna, grid and ir and left slack, clocks and
+  electrical open on their rows (verdict PARTIAL); drc was not run again.
 - open, with a pending row: slack (70 of 72 items: setup at the slow corner
   in func and mbist), clocks (34 of 38: clock slew 344 ps against 150 at the
   typical corner on 6 of 10,371 pins, worst ``u_passthru.data_out[12]``),
