@@ -23,6 +23,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SKIP_REPORT_METRICS = 1
+# estimates with sign-off's corner scaling of capacitance and the cut resistances
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -22,13 +22,26 @@ proc extract {} {
   close $file
   exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   file delete $snapshot $script
-  read_spef $::spef
+
+  # sign-off's corner scaling of capacitance (rc.tcl)
+  set file [open $::spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "eco: no capacitance unit in $::spef"
+    }
+    set file [open [file rootname $::spef]_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner [file rootname $::spef]_$corner.spef
+  }
 }
 
 proc measure_leads {} {
   set snapshot $::env(RESULTS_DIR)/5_2_route_leads.odb
   write_db $snapshot
-  catch {exec env ODB=$snapshot SPEF=$::spef CORNER=slow openroad -exit -no_init -no_splash \
+  catch {exec env ODB=$snapshot SPEF=[file rootname $::spef]_slow.spef CORNER=slow openroad -exit -no_init -no_splash \
     $::env(RODNA_ROOT)/scripts/clock_tree.tcl 2>@1} output
   file delete $snapshot
   set leads [dict create]
@@ -89,7 +102,7 @@ proc trims {pattern} {
 # whose extracted parasitics then stay right, and gives the driver a new
 # short net. On pass-9's routed database, before routing again: repair
 # alone -1.758 ns; with one set of 10 drivers and a second repair, -1.086.
-proc isolate_weak_drivers {} {
+proc isolate_weak_drivers {{slew_limit 0}} {
   set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
   set round 1
   while {[lsearch -glob $names eco_${round}_isolate_*] >= 0} {
@@ -98,12 +111,24 @@ proc isolate_weak_drivers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set drivers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_property [get_cells -of_objects $pin] ref_name]
-      if {![regexp {_[12]$} $cell] || [get_property $pin slew_max] < 0.8} continue
-      dict set drivers [get_full_name $pin] $pin
+  if {$slew_limit > 0} {
+    foreach cell [get_cells *] {
+      set master [get_property $cell ref_name]
+      if {![regexp {^sg13g2_.*_[12]$} $master] || [string match *dlygate* $master]} continue
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $pin slew_max] > $slew_limit} {
+          dict set drivers [get_full_name $pin] $pin
+        }
+      }
+    }
+  } else {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {_[12]$} $cell] || [get_property $pin slew_max] < 0.8} continue
+        dict set drivers [get_full_name $pin] $pin
+      }
     }
   }
   set added 0
@@ -122,7 +147,7 @@ proc isolate_weak_drivers {} {
       -buffer_name ${stem}_buffer -net_name ${stem}_net
     incr added
   }
-  puts "eco: set $round, $added weak drivers of failing paths isolated behind sg13g2_buf_8"
+  puts "eco: set $round, $added weak drivers isolated behind sg13g2_buf_8 ([expr {$slew_limit > 0 ? "slew over $slew_limit ns" : "failing paths"}])"
   return $added
 }
 
@@ -177,9 +202,12 @@ dict for {side macros} $sides {
   foreach macro $macros {
     lappend values {*}[dict values [dict get $leads $macro]]
   }
-  set shortfall [expr {$aim - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  # The side rises until its latest pin is inside the window; earlier pins
+  # then get their own delay, since a pin can always be delayed but rises
+  # only by removing trims in front of it (pass-10's A_BIST_CLK pins had none).
+  set shortfall [expr {$aim - 0.05 - [tcl::mathfunc::min {*}$values]}]
   set chain [trims sram_clock_${side}_trim_*_buffer]
-  set count [expr {min([llength $chain], max(0, round($shortfall / $step)))}]
+  set count [expr {min([llength $chain], max(0, int(ceil($shortfall / $step))))}]
   foreach inst [lrange $chain 0 [expr {$count - 1}]] {
     remove_buffer $inst
   }
@@ -227,7 +255,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
-repair_design -verbose
+# Weak gates on long routed nets, by their extracted slew at the slow corner,
+# take a strong buffer before repair: IHP has no larger o21ai, nand3 or nand4,
+# and repair met such nets with estimates on the wires that it had changed.
+isolate_weak_drivers 1.5
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -verbose
 # each repair uncovers further weak drivers (pass-9: 10, then 8)
 for {set sets 0} {$sets < 3 && [isolate_weak_drivers] > 0} {incr sets} {
@@ -310,4 +342,4 @@ report_slack after
 dict for {macro pins} [measure_leads] {
   puts [format "eco: %s lead after A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
 }
-file delete $::spef
+file delete $::spef [file rootname $::spef]_slow.spef [file rootname $::spef]_fast.spef

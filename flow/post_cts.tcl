@@ -92,6 +92,43 @@ foreach entry $wide {
   }
 }
 puts "clock tree: [llength $wide] drivers over 8 sinks split behind $split buffers"
+
+# Trunk buffers of an H-tree level also clock registers that stand far from
+# them: on pass-10 the fabric tree's level-4 buffers drove pass-through
+# registers in the bus channels up to 400 um away, at 344 ps of clock slew.
+# Registers over 100 um from their driver get a buffer at their own centre.
+set near 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] ||
+      [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [string match clkbuf_* [[$iterm getInst] getName]]} continue
+    lassign [pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
+      lappend far_loads [list $iterm $x $y]
+    }
+  }
+  if {![llength $far_loads]} continue
+  set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $far_loads {lindex $load 1}]] / [llength $far_loads])}]
+  set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $far_loads {lindex $load 2}]] / [llength $far_loads])}]
+  set output [clock_net clknet_near_$near]
+  foreach load $far_loads {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  add_buffer sg13g2_buf_8 clkbuf_near_$near [list $x $y] $net $output
+  incr near
+}
+puts "clock tree: $near groups of far registers behind a buffer at their centre"
 detailed_placement
 puts "clock gates: $pulled first buffers moved beside their gates"
 

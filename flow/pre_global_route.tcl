@@ -9,3 +9,6 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# the stage's repair after routing takes the specification's margins and longest wire
+source [file join $::env(RODNA_ROOT) flow repair_design.tcl]

@@ -1,5 +1,8 @@
 # timing repair at both corners, then legalize and join the supplies of new cells
 set_dont_use $::env(DONT_USE_CELLS)
+# the detailed placement step loads the platform's parasitics again
+source $::env(LAYER_PARASITICS_FILE)
+source [file join $::env(RODNA_ROOT) flow repair_design.tcl]
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup

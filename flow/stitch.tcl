@@ -105,11 +105,22 @@ set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [new_net scan_in_$chain]
-    $port connect $previous
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [new_net scan_in_$chain]
+    $port connect $port_net
   }
+
+  # the chains are stitched after the flow buffers its ports, so each scan input gets its buffer here
+  set buffer [new_cell sg13g2_buf_2 scan_in_buffer_$chain [lindex $members 0]]
+  set pins [$port getBPins]
+  if {[llength $pins]} {
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  [$buffer findITerm A] connect $port_net
+  set previous [new_net scan_in_${chain}_buffered]
+  [$buffer findITerm X] connect $previous
   set previous_domain ""
   set previous_flop ""
   foreach inst $members {
