@@ -409,6 +409,40 @@ and shift hold at the fast corner. The ``A_BIST_DIN`` pins hang on two pattern
 nets a collar, so their delay can be shared and the figure is an upper bound.
 Two cells a pin would take 57,840 um2 (9.3%).
 
+The core tree has a buffer every 200 um down each H-tree trunk. With a buffer
+every 100 um, pass-10's core tree took 20 ``sg13g2_buf_16`` stages (3.6 ns at
+the slow corner), and the 5% clock derate on the stages that launch and
+capture do not share cost about 0.2 ns of setup. A ``sg13g2_buf_16`` drives
+200 um of clock wire (about 35 fF at max RC) well inside the 150 ps clock-slew
+limit. A trunk buffer never clocks a register more than 100 um away: such
+registers get a buffer of their own at their centre, since pass-10's fabric
+trunk buffers drove pass-through registers in the bus channels at 344 ps of
+clock slew.
+
+Timing closure
+--------------
+
+Sign-off extracts with OpenRCX and the kit's rules, then scales capacitance by
+1.12 at the slow corner (max RC) and by 0.88 at the fast corner (min RC), and
+every cut has the technology LEF's resistance (20 ohm for ``Via1`` to
+``Via4``). The flow's estimates at placement, after the tree and at global
+routing take the platform's per-micron resistance and capacitance with the
+same corner scaling and the same cut resistances, and its ECO extracts and
+scales as sign-off does. On pass-10's routed database the flow's timing with
+that scaling equals sign-off's on the 100 worst setup endpoints (largest
+difference 0.000 ns), while with nominal capacitance it read -0.212 ns where
+sign-off reads -0.773 ns (``scripts/correlate.tcl``).
+
+Most pins carry the Liberty slew limit of 2.507 ns at the slow corner, the SRAM
+inputs 0.595 ns, and the capacitance limit is 300 fF. Repair works to 20% inside
+both, because routing lengthens the nets that pass round the macros beyond
+their Steiner estimate (pass-10's worst nets ended at 3.6 ns and 440 fF after
+routing). No wire runs longer than 600 um unbuffered. At max RC (about 0.19 fF
+and 2.1 ohm per um on Metal2 and Metal3) that is 116 fF, 39% of the capacitance
+limit, and 0.5 x 2.1 x 0.19 x 600^2 fs = 72 ps of wire delay. The kit has no
+larger ``o21ai``, ``nand3`` or ``nand4`` than size 1 (about 15 ns/pF of output
+slew at the slow corner), so only a buffer can shorten the load of such a gate.
+
 Test
 ----
 

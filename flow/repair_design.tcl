@@ -14,7 +14,33 @@ proc ::repair_design_helper {} {
       }
     }
   }
-  puts "repair_design: [llength $held] nets into dont_touch cells held"
+
+  # The pass-through bus runs 784 um across each strip in its bus channel by
+  # design, with 55% of its period. Buffered for its length, trial 11b put 160
+  # repeaters in the west channel, and global routing overflowed over the macros
+  # beside it. Its nets between the port buffers and the stages are held.
+  set port_cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match de_in* [$bterm getName]] && ![string match de_out* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend port_cells [$iterm getInst]
+    }
+  }
+  set port_cells [lsort -unique $port_cells]
+  foreach inst $port_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+      foreach other [$net getITerms] {
+        if {[string match u_passthru.* [[$other getInst] getName]]} {
+          $net setDoNotTouch true
+          lappend held $net
+          break
+        }
+      }
+    }
+  }
+  puts "repair_design: [llength $held] nets held (into dont_touch cells, and the pass-through bus)"
   log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(MAX_WIRE_LENGTH)
   foreach net $held {
