@@ -7,7 +7,7 @@ SIGNOFF_PARASITICS ?= build/signoff/rodna_dcd/parasitics
 SPEF ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef) $(wildcard $(FINAL_DIR)/6_final.spef))
 SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef)
 PHYS_DIR ?= build/phys
-PHYS_CHECKS = hold-area clock-tree floorplan-figures ir-bist
+PHYS_CHECKS = hold-area clock-tree floorplan-figures ir-bist correlate
 
 .PHONY: phys-checks $(PHYS_CHECKS)
 
@@ -34,6 +34,13 @@ floorplan-figures:
 
 ir-bist:
 	$(call phys_check,ir_bist)
+
+# the flow's timing against sign-off's tables; it extracts on its own, so SPEF is dropped
+correlate: export SIGNOFF = $(dir $(SIGNOFF_PARASITICS))
+correlate: SPEF =
+correlate: SPEF_FAST =
+correlate:
+	$(call phys_check,correlate)
 
 phys-checks:
 	@failed=""; \

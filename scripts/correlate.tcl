@@ -7,8 +7,8 @@
 # endpoints in func and mbist.
 
 proc fail {message} {
-  puts "correlation: $message"
-  puts "correlation: FAIL"
+  puts "correlate: $message"
+  puts "correlate: FAIL"
   exit 1
 }
 
@@ -138,10 +138,10 @@ foreach entry $worst {
   puts [format "%-60s %9.3f %s %9.3f" $pin $slack [join $values " "] $difference]
 }
 file delete -force $work
-puts [format "correlation: %d worst endpoints at the slow corner, largest difference %.3f ns, %d over %.3f ns, %d not in sign-off's tables" \
+puts [format "correlate: %d worst endpoints at the slow corner, largest difference %.3f ns, %d over %.3f ns, %d not in sign-off's tables" \
   [llength $worst] $largest $outside $limit $unmatched]
 if {$outside || $unmatched} {
-  puts "correlation: FAIL"
+  puts "correlate: FAIL"
   exit 1
 }
-puts "correlation: PASS"
+puts "correlate: PASS"
