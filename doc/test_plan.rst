@@ -71,16 +71,27 @@ Bench runs
        decoding afterwards
      -
    * - ``bist``
-     - BIST_START in the middle of decoding, BIST_STATUS reads over the TAP and
-       AHB-Lite, a second BIST_START while running, then a second BIST with
-       ``+sram_fault=cq_3``, in which the macro models of
+     - BIST_START in the middle of decoding with ``mw_ready`` held low from
+       before it, so that a write is offered, BIST_STATUS reads over the TAP
+       and AHB-Lite, a second BIST_START while running, then a second and a
+       third BIST with ``+sram_fault=cq_3``, in which the macro models of
        ``tb/sram_fault_256x*.sv`` read data bit 0 of ``cq_3`` stuck at 0 on the
-       BIST port from its second session on, core reset afterwards
+       BIST port from its second session on and that of every macro from its
+       third, core reset with the write still offered, decoding afterwards
      - input and requests stop, outstanding answers taken, ``running`` and
        ``done``, no fail bit after the first BIST, ``done``, ``fail`` and
-       ``macro_fail`` bit 9 alone after the second, decoding resumes with the
-       restored configuration
+       ``macro_fail`` bit 9 alone after the second, every ``macro_fail`` bit
+       after the third (BIST_STATUS 0xDFFF), the offered write held unchanged
+       through all three (the staging banks' BIST reads among them), decoding
+       resumes with the restored configuration
      - L2, L4
+   * - ``bist_drop``
+     - as ``bist`` up to the end of the first BIST, then ``mw_ready`` raised;
+       not in ``design.json``, run by hand (``+test=bist_drop
+       +sram_fault=cq_3``)
+     - the write offered before BIST_START is taken and no other write is
+       offered, since staged macroblocks not yet offered are dropped
+     - listed miss: fails on the RTL (design bug D1 below)
    * - ``reset_core``
      - core resets of the minimum length and longer in mid traffic, with reads
        outstanding, AHB accesses during them
@@ -113,6 +124,121 @@ Bench runs
      - reset, then the start of decoding
      - no control output unknown (used by the four-state check)
      -
+
+Listed misses
+-------------
+
+D1, ``bist_drop``. BIST_START while the writer still holds staged
+macroblocks: the interface chapter drops staged macroblocks not yet offered.
+The quiesce stops only the intake and the window fetch, so the writer goes on
+once the offered write is taken, and the staging banks, whose functional ports
+the BIST-active flag blocks from the end of the drain to the next core reset,
+return stale words. In the run the held write (word 0x608) is taken, then the
+rest of its macroblock is offered with the BIST background 0x5555... as data,
+and then the next staged macroblocks at addresses made from stale job words
+(0x155634c9 and on): 48 writes in the 4,000 cycles after ``mw_ready`` rises,
+36 of them outside every frame buffer. The run stays out of ``design.json``
+until the RTL is fixed, since the ``mutants`` check needs every run there to
+pass on the design.
+
+Mutants
+-------
+
+Sign-off's ``mutants`` check (``make mutants``) draws 30 mutants over all
+modules and 20 more in control logic from the RTL as Yosys reads it, and runs
+the bench on each; the bars are 26 of 30 and 14 of 20. Each survivor of the
+run before this plan's tests is answered below, by a test or by an argument
+that no input tells it from the design. A test was seen to fail on the mutant
+in two ways: with sign-off's own mutated netlist (``+signoff_mutant=N``) and
+with a local edit of the RTL, reverted afterwards.
+
+RESULTS_PLACEHOLDER
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - answer
+   * - 2
+     - ``rodna_window_fetch.sv:299``, the window-fetch summary written in every
+       state but SELECT and GEOMETRY instead of in GEOMETRY
+     - equivalent. The summary reaches the header store only in SUMMARY,
+       after ADDRESS, and each region's field is made from ``vector_x``,
+       ``vector_y`` and ``mb_x``, which CONVERT loads once a region. The mutant
+       writes stale values in READ, WAIT and CONVERT, but CLAMP, MULTIPLY and
+       ADDRESS rewrite the field from the region's own vector before SUMMARY,
+       so the word written is the design's. A shadow register with the
+       mutant's rule, compared at every summary write in five runs, never
+       differed.
+   * - 10
+     - ``rodna_tap.sv:143``, the bypass register cleared in Select-DR instead
+       of Capture-DR
+     - equivalent. Select-DR always leads to Capture-DR or Select-IR, and
+       every path into Shift-DR passes Capture-DR, where the design clears the
+       register and the mutant keeps the 0 it loaded one state earlier.
+       ``tdo`` shows the register only in Shift-DR, so a pass from Select-DR
+       to Select-IR, which clears only the mutant's, is never seen.
+   * - 23
+     - ``rodna_keep_buf.sv:6``, the BIST-active flag stuck at 0, so no macro's
+       functional port is blocked during BIST
+     - not caught; masked by D1. ``A_BIST_EN`` gives each macro to its BIST
+       port during its group, so the flag matters only outside that window,
+       and macro data reach a port only through the staging banks and the
+       writer. Each staging read is followed by an offer, and after
+       BIST_START the writer may offer nothing new, so in a run where the
+       design meets the interface chapter the mutant's ports are the same.
+       With D1 the design sends stale words and the mutant staged ones; both
+       break the rule, and no check from the specification tells them apart.
+       Once the writer drops its staged macroblocks the mutant becomes
+       equivalent.
+   * - 28
+     - ``rodna_intake.sv:559``, picture context 0 not blocked by context 1
+     - equivalent. The bit is set only when context 1 holds the picture three
+       headers older than context 0's, so the block then holds four pictures.
+       ``ed_ready`` counts the contexts in use with the headers in the input
+       buffer and stays low for every beat, not only for headers, so context
+       0's picture has no macroblock in the block until the one in context 1
+       is written and released, which clears the bit. A directed test (a
+       picture reading the buffer written three headers earlier, two empty
+       pictures between, writes held, at each of the four context places,
+       and no read of that buffer allowed before its writer's last write)
+       passed on the mutant and the design alike, and was not kept.
+   * - 93
+     - ``rodna_bist_collar.sv:81``, the BIST enable of ``wc_y0_b``'s collar
+       stuck at 0
+     - caught by ``bist``: the third BIST, with every macro model faulty,
+       must report every ``macro_fail`` bit. The mutant never runs BIST on
+       ``wc_y0_b``, so BIST_STATUS reads 0xDFF7. Seen to fail on the mutant
+       (and with ``wc_y0_b_collar.bist_enable`` tied to 0 in a local edit).
+   * - 99
+     - ``rodna_output_writer.sv:345``, ``mw_data`` loaded in every cycle
+       instead of in WORD_CAPTURE
+     - caught by ``bist``: the write offered before BIST_START is held
+       through the three BIST runs, whose reads of ``os_0`` and ``os_1``
+       change the mutant's ``mw_data``, and the handshake check reports the
+       write changed before its transfer. Seen to fail on the mutant (and with
+       the condition tied to 1 in a local edit); the other runs pass on it.
+   * - 104
+     - ``rodna_sram_256x64.sv:22``, ``wc_c_b``'s functional port not blocked
+       during BIST
+     - equivalent. Outside group 2 the macro then serves the fills and the
+       array, but the array's rows reach the ports only through the staging
+       banks, which the same flag blocks in both from the end of the drain to
+       the next core reset, and after that reset a window slot is filled
+       before it is read. BIST of ``wc_c_b`` is untouched: ``A_BIST_EN`` gives
+       the macro to its BIST port in group 2, March C- begins with writes, and
+       the last compare takes its data before the enable falls.
+   * - 106
+     - ``rodna_window_fetch.sv:284``, the fill row base loaded in every state
+       but GEOMETRY instead of in GEOMETRY
+     - equivalent. The row base reaches the window cache only in the fill
+       descriptor, which is taken only in ROWS with ``fill_push_valid``. Its
+       inputs (region, structure, motion type, ``dct_type``) stay fixed from
+       SELECT to the end of ROWS, so in ROWS the mutant holds the value the
+       design loaded in GEOMETRY. The shadow-register run above compared it
+       at every fill request.
 
 Project scripts and flow runs
 -----------------------------
