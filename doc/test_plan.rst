@@ -152,7 +152,14 @@ that no input tells it from the design. A test was seen to fail on the mutant
 in two ways: with sign-off's own mutated netlist (``+signoff_mutant=N``) and
 with a local edit of the RTL, reverted afterwards.
 
-RESULTS_PLACEHOLDER
+Run of commit 78b51e4 with signoff 1.6d (``make mutants`` on three cores:
+``signoff run signoff/rodna_dcd.toml --only lock,design,bench,mutants --out
+build/signoff/mutants -j 3``, 8 min 11 s): 26 of 30 caught over all modules
+(86.7%) and 18 of 20 in control logic (90%), with one more in each draw proved
+equivalent and redrawn; the bars are 26 of 30 and 14 of 20. Survivors: 2, 10,
+23 and 28 over all modules, 104 and 106 in control logic. The run before, on
+commit 26b6648, caught 26 of 30 and 16 of 20 and left 2, 10, 23, 28, 93, 99,
+104 and 106; 93 and 99 are now caught by ``bist``.
 
 .. list-table::
    :header-rows: 1
