@@ -77,21 +77,16 @@ Bench runs
        third BIST with ``+sram_fault=cq_3``, in which the macro models of
        ``tb/sram_fault_256x*.sv`` read data bit 0 of ``cq_3`` stuck at 0 on the
        BIST port from its second session on and that of every macro from its
-       third, core reset with the write still offered, decoding afterwards
+       third, then ``mw_ready`` raised for 4,000 cycles, core reset, decoding
+       afterwards
      - input and requests stop, outstanding answers taken, ``running`` and
        ``done``, no fail bit after the first BIST, ``done``, ``fail`` and
        ``macro_fail`` bit 9 alone after the second, every ``macro_fail`` bit
        after the third (BIST_STATUS 0xDFFF), the offered write held unchanged
-       through all three (the staging banks' BIST reads among them), decoding
-       resumes with the restored configuration
+       through all three (the staging banks' BIST reads among them), then taken
+       as the only write (staged macroblocks not yet offered are dropped),
+       decoding resumes with the restored configuration
      - L2, L4
-   * - ``bist_drop``
-     - as ``bist`` up to the end of the first BIST, then ``mw_ready`` raised;
-       not in ``design.json``, run by hand (``+test=bist_drop
-       +sram_fault=cq_3``)
-     - the write offered before BIST_START is taken and no other write is
-       offered, since staged macroblocks not yet offered are dropped
-     - listed miss: fails on the RTL (design bug D1 below)
    * - ``reset_core``
      - core resets of the minimum length and longer in mid traffic, with reads
        outstanding, AHB accesses during them
@@ -125,21 +120,21 @@ Bench runs
      - no control output unknown (used by the four-state check)
      -
 
-Listed misses
--------------
+Design faults found by the bench
+--------------------------------
 
-D1, ``bist_drop``. BIST_START while the writer still holds staged
-macroblocks: the interface chapter drops staged macroblocks not yet offered.
-The quiesce stops only the intake and the window fetch, so the writer goes on
-once the offered write is taken, and the staging banks, whose functional ports
-the BIST-active flag blocks from the end of the drain to the next core reset,
-return stale words. In the run the held write (word 0x608) is taken, then the
-rest of its macroblock is offered with the BIST background 0x5555... as data,
-and then the next staged macroblocks at addresses made from stale job words
-(0x155634c9 and on): 48 writes in the 4,000 cycles after ``mw_ready`` rises,
-36 of them outside every frame buffer. The run stays out of ``design.json``
-until the RTL is fixed, since the ``mutants`` check needs every run there to
-pass on the design.
+D1. BIST_START while the writer still held staged macroblocks: the interface
+chapter drops staged macroblocks not yet offered. The quiesce stopped only the
+intake and the window fetch, so once the offered write was taken the writer
+went on, and the staging banks, whose functional ports the BIST-active flag
+blocks, returned stale words. In the ``bist`` run the held write (word 0x608)
+was taken, then the rest of its macroblock with the BIST background
+0x5555... as data, then the next staged macroblocks at addresses made from
+stale job words (0x155634c9 and on): 48 writes in the 4,000 cycles after
+``mw_ready`` rose, 36 of them outside every frame buffer. The writer now takes
+the quiesce too: it finishes an offered write, then clears its staging state
+and stays idle until the core reset. ``bist`` checks it, and passes on the
+fixed RTL.
 
 Mutants
 -------
@@ -190,15 +185,12 @@ commit 26b6648, caught 26 of 30 and 16 of 20 and left 2, 10, 23, 28, 93, 99,
    * - 23
      - ``rodna_keep_buf.sv:6``, the BIST-active flag stuck at 0, so no macro's
        functional port is blocked during BIST
-     - not caught; masked by D1. ``A_BIST_EN`` gives each macro to its BIST
-       port during its group, so the flag matters only outside that window,
-       and macro data reach a port only through the staging banks and the
-       writer. Each staging read is followed by an offer, and after
-       BIST_START the writer may offer nothing new, so in a run where the
-       design meets the interface chapter the mutant's ports are the same.
-       With D1 the design sends stale words and the mutant staged ones; both
-       break the rule, and no check from the specification tells them apart.
-       Once the writer drops its staged macroblocks the mutant becomes
+     - not caught on commit 78b51e4, where D1 masked it. ``A_BIST_EN`` gives
+       each macro to its BIST port during its group, so the flag matters only
+       outside that window, and macro data reach a port only through the
+       staging banks and the writer. Each staging read is followed by an
+       offer, and after BIST_START the writer offers nothing new, so with D1
+       fixed the mutant's ports are the design's and the mutant is
        equivalent.
    * - 28
      - ``rodna_intake.sv:559``, picture context 0 not blocked by context 1

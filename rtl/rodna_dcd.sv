@@ -424,6 +424,7 @@ module rodna_dcd
   rodna_output_writer u_output_writer (
     .clk (core_clk),
     .rst_n (core_rst_n),
+    .quiesce (bist_quiesce),
     .write_job_valid (write_job_valid),
     .write_job_ready (write_job_ready),
     .write_job (write_job),

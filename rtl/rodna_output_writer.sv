@@ -3,6 +3,7 @@ module rodna_output_writer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic quiesce,
 
   input  logic write_job_valid,
   output logic write_job_ready,
@@ -234,6 +235,14 @@ module rodna_output_writer
       chroma <= 1'b0;
       mw_valid <= 1'b0;
       mb_written <= 1'b0;
+    end else if (quiesce) begin
+      // BIST drops the staged macroblocks, and a write already offered stays
+      // offered until it is taken
+      mb_written <= 1'b0;
+      if (!mw_valid || transfer) begin
+        mw_valid <= 1'b0;
+        state <= IDLE;
+      end
     end else begin
       mb_written <= 1'b0;
       case (state)
@@ -364,7 +373,7 @@ module rodna_output_writer
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!local_rst_n || quiesce) begin
       beat_count <= '0;
       staged <= '0;
       jobs_pending <= '0;
