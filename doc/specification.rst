@@ -486,4 +486,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit fd42a18. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, stated in its commit.
+from a report or a failing test, stated in its commit. One change has been
+made since: commit d63e01b makes the output writer drop its staged
+macroblocks when BIST starts (design fault D1 of the test plan).
