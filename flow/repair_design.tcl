@@ -18,26 +18,24 @@ proc ::repair_design_helper {} {
   # The pass-through bus runs 784 um across each strip in its bus channel by
   # design, with 55% of its period. Buffered for its length, trial 11b put 160
   # repeaters in the west channel, and global routing overflowed over the macros
-  # beside it. Its nets between the port buffers and the stages are held.
-  set port_cells {}
+  # beside it. Its nets from the ports through buffers to the stages are held.
+  set queue {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match de_in* [$bterm getName]] && ![string match de_out* [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      lappend port_cells [$iterm getInst]
+    if {[string match de_in* [$bterm getName]] || [string match de_out* [$bterm getName]]} {
+      lappend queue [$bterm getNet]
     }
   }
-  set port_cells [lsort -unique $port_cells]
-  foreach inst $port_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
-      foreach other [$net getITerms] {
-        if {[string match u_passthru.* [[$other getInst] getName]]} {
-          $net setDoNotTouch true
-          lappend held $net
-          break
-        }
-      }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch true
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set pin [expr {[$iterm isOutputSignal] ? "A" : "X"}]
+      lappend queue [[$inst findITerm $pin] getNet]
     }
   }
   puts "repair_design: [llength $held] nets held (into dont_touch cells, and the pass-through bus)"
