@@ -154,7 +154,10 @@ build/signoff/mutants -j 3``, 8 min 11 s): 26 of 30 caught over all modules
 equivalent and redrawn; the bars are 26 of 30 and 14 of 20. Survivors: 2, 10,
 23 and 28 over all modules, 104 and 106 in control logic. The run before, on
 commit 26b6648, caught 26 of 30 and 16 of 20 and left 2, 10, 23, 28, 93, 99,
-104 and 106; 93 and 99 are now caught by ``bist``.
+104 and 106; 93 and 99 are now caught by ``bist``. The run of commit d63e01b,
+with D1 fixed and its check in ``bist`` (8 min 48 s on three cores), drew the
+same mutants and gave the same result: 26 of 30 and 18 of 20, survivors 2, 10,
+23, 28, 104 and 106.
 
 .. list-table::
    :header-rows: 1
