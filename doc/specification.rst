@@ -437,9 +437,14 @@ Most pins carry the Liberty slew limit of 2.507 ns at the slow corner, the SRAM
 inputs 0.595 ns, and the capacitance limit is 300 fF. Repair works to 20% inside
 both, because routing lengthens the nets that pass round the macros beyond
 their Steiner estimate (pass-10's worst nets ended at 3.6 ns and 440 fF after
-routing). No wire runs longer than 600 um unbuffered. At max RC (about 0.19 fF
-and 2.1 ohm per um on Metal2 and Metal3) that is 116 fF, 39% of the capacitance
-limit, and 0.5 x 2.1 x 0.19 x 600^2 fs = 72 ps of wire delay. The kit has no
+routing). No wire runs longer than 1,400 um unbuffered, the length beyond
+which the resizer finds that a repeater shortens the wire's delay (1,388 um
+for its buffer). A limit of 600 um put about 1,500 repeaters into the layout,
+many in the bus channels and at the channel mouths, and global routing of
+pass-11's first full run ended 30 rounds with 914 edges of overflow there. A
+wire at the limit carries about 270 fF at max RC (0.19 fF and 2.1 ohm per um
+on Metal2 and Metal3), so it still needs a strong driver, which the slew and
+capacitance repair choose. The kit has no
 larger ``o21ai``, ``nand3`` or ``nand4`` than size 1 (about 15 ns/pF of output
 slew at the slow corner), so only a buffer can shorten the load of such a gate.
 

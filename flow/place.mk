@@ -8,4 +8,4 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 # repair margins and the longest unbuffered wire, derived in the specification's timing-closure section
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export MAX_WIRE_LENGTH = 600
+export MAX_WIRE_LENGTH = 1400
