@@ -1,0 +1,84 @@
+Run pass-11: closure of setup, slew and the clock trees
+=======================================================
+
+Pass-10 missed setup by 0.773 ns at the slow corner, and the flow's own ECO
+believed -0.212 ns. The cause of that gap was the flow's capacitance: sign-off
+scales the extraction by 1.12 at the slow corner, the flow did not
+(``correlation.rst``). With nominal parasitics every repair, from placement to
+the ECO, aimed at a design 12% lighter than the one sign-off times, and the
+weak single-strength gates on long nets (``o21ai_1`` driving 245 fF of routed
+wire at 3.6 ns on pass-10's worst path) passed repair with room to spare.
+
+Changes against pass-10
+-----------------------
+
+- ``flow/rc.tcl``: the estimates take sign-off's corner scaling (1.12 and
+  0.88) and the technology LEF's 20 ohm cuts in place of the platform's 2 ohm
+  (4b4cfbc). The ECO scales its extraction the same way.
+- Repair to 20% inside the slew and capacitance limits, and no wire longer
+  than 600 um unbuffered, at placement and at global routing
+  (``flow/repair_design.tcl``). Nets into dont_touch cells and the
+  pass-through bus are held out of it (30413c2, f86858d, b026b88).
+- The core tree with a buffer every 200 um down its trunks in place of 100,
+  and a buffer at the centre of any registers more than 100 um from a trunk
+  buffer (the pass-through stages' 344 ps of clock slew).
+- A buffer on each scan input, placed at its port, as the chains are stitched.
+- ECO: weak gates whose extracted slew exceeds 1.5 ns get a strong buffer
+  before repair; the SRAM clock leads are raised side by side until the latest
+  pin is inside the window and the others delayed alone, so that an
+  ``A_BIST_CLK`` pin with no trim of its own can still rise.
+- RTL: the output writer drops its staged macroblocks when BIST starts
+  (d63e01b, design fault D1 of the test plan).
+
+Trials at global routing
+------------------------
+
+Trial 11a (the flow as it stands) and trial 11b (routability-driven
+placement) ran side by side at six threads toward global routing.
+
+- 11a on 4b4cfbc stopped in placement: buffering ``test_mode`` for its length
+  reached the dont_touch clock multiplexers (RSZ-3006). 30413c2 holds such
+  nets.
+- 11b on 4b4cfbc ended global routing's 30 rounds with 3,257 edges of
+  overflow and 7.76 m of wire (pass-10: none, 7.35 m). The overflow lay over
+  the macros beside the west and east bus channels (2,917 edges over macros,
+  122 elsewhere). The new longest wire had buffered the pass-through bus,
+  which crosses each strip in its channel by design: 160 repeaters stood in
+  the west channel, where pass-10 had none.
+- 11a on 30413c2 and 11b on f86858d, which held only the bus nets joining a
+  port buffer to a stage, were stopped in the overflow rounds. At round 20
+  both still overflowed at the channels and the ``de_in`` and ``de_out`` pins
+  (11a: 638 edges over macros and 436 elsewhere; 11b: 1,236 and 424). The
+  repeaters sat on the port nets and behind the placement's own buffers, which
+  that hold missed; b026b88 holds the bus from its ports through every buffer
+  to the stages.
+
+Away from the channels the two placements overflowed alike, so routability-
+driven placement bought nothing that the trials could show, and the full run
+keeps it off as pass-10 did.
+
+First full run
+--------------
+
+``make signoff`` on a clone of b026b88 at eight threads, with the RTL fix of
+d63e01b. Placement ended at +0.036 ns of setup slack with placement
+parasitics at max RC, and the tree at -0.079 ns (one endpoint) after its
+repair. The core tree's insertion delay fell from 2.010 to 2.410 ns (pass-10,
+placement parasitics, slow corner) to 1.477 to 2.021 ns, but its spread rose
+from 0.400 to 0.544 ns; 247 groups of registers got a buffer of their own
+beside a trunk buffer.
+
+Global routing ended its 30 rounds with 914 edges of overflow and 7.76 m of
+wire (pass-10: 0 after 14 rounds, 7.35 m), so the run was stopped. The
+overflow of round 20 lay at the west strip's channel mouth beside the ``wc_y1``
+pair (58 edges over macros, 195 elsewhere), where the cells were no more
+numerous than in pass-10 (178 against 175 in a 105 x 143 um box), so the extra
+wire passed through. The half-perimeter of the nets at the tree was only 1%
+above pass-10's, and 75 of the 600 um limit's repeaters still stood in the
+west bus channel on nets that cross it (the collars' BIST addresses among
+them). The longest wire is now the resizer's own 1,400 um, and global routing
+gets 50 rounds.
+
+A third trial, 11b on b026b88 at four threads, was stopped at round 20: its
+overflow fell as the full run's did (1,544 report lines at round 15 against
+1,484), so routability-driven placement stays off.
