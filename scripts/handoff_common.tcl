@@ -342,6 +342,132 @@ proc ::handoff::mode {name corner} {
   fail "the configuration has no mode $name"
 }
 
+# the block's port timing as handoff_ports.tcl writes it:
+# {head {key value} clock {name {port period rise fall}} load {port pF}
+#  in {{port clock rf edge kind} {value D L m endpoint}} out {{port clock edge rf} {late early}}}
+proc ::handoff::read_ports {file} {
+  set handle [open [::handoff::need $file "port timing"]]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  set found [dict create head {} clock {} in {} out {} load {} rnet {}]
+  if {[lindex $lines end] ne "end"} {
+    ::handoff::fail "$file does not end with 'end': it was cut short"
+  }
+  set number 0
+  foreach line [lrange $lines 0 end-1] {
+    incr number
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      head {
+        if {[llength $fields] != 3} { ::handoff::fail "$file:$number: cannot read: $line" }
+        dict set found head [lindex $fields 1] [lindex $fields 2]
+      }
+      clock {
+        if {[llength $fields] != 6} { ::handoff::fail "$file:$number: cannot read: $line" }
+        dict set found clock [lindex $fields 1] [lrange $fields 2 end]
+      }
+      load - rnet {
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} { ::handoff::fail "$file:$number: cannot read: $line" }
+        dict set found [lindex $fields 0] [lindex $fields 1] [lindex $fields 2]
+      }
+      in {
+        if {[llength $fields] != 11 || [lindex $fields 3] ni {rise fall} || [lindex $fields 4] ni {rise fall}
+            || [lindex $fields 5] ni {setup hold}} {
+          ::handoff::fail "$file:$number: cannot read: $line"
+        }
+        foreach value [lrange $fields 6 9] {
+          if {![string is double -strict $value]} { ::handoff::fail "$file:$number: cannot read: $line" }
+        }
+        dict set found in [lrange $fields 1 5] [lrange $fields 6 end]
+      }
+      out {
+        if {[llength $fields] != 7 || [lindex $fields 3] ni {rise fall} || [lindex $fields 4] ni {rise fall}
+            || ![string is double -strict [lindex $fields 5]]} {
+          ::handoff::fail "$file:$number: cannot read: $line"
+        }
+        dict set found out [lrange $fields 1 4] [lrange $fields 5 6]
+      }
+      default {
+        ::handoff::fail "$file:$number: cannot read: $line"
+      }
+    }
+  }
+  return $found
+}
+
+# {port ohms}: the resistance of each named port's net in a SPEF, the sum of
+# the net's resistors (at least the resistance from its driver to the port)
+proc ::handoff::port_resistance {spef ports} {
+  set handle [open [need $spef "SPEF"]]
+  set names {}
+  set unit ""
+  set section ""
+  set found {}
+  set wanted {}
+  foreach port $ports {
+    dict set wanted $port 1
+  }
+  set net_ports {}
+  set sum 0.0
+  while {[gets $handle line] >= 0} {
+    if {$section eq "res"} {
+      if {[string match {\*END*} $line]} {
+        foreach port $net_ports {
+          dict set found $port [expr {$sum * $unit}]
+        }
+        set section ""
+        continue
+      }
+      if {[scan $line {%d %s %s %g} index from to ohms] != 4} {
+        close $handle
+        fail "$spef: cannot read the resistor line '$line'"
+      }
+      set sum [expr {$sum + $ohms}]
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set section net
+      set net_ports {}
+      set sum 0.0
+      continue
+    }
+    if {$section eq "net"} {
+      if {[regexp {^\*P (\S+) } $line -> name]} {
+        if {[dict exists $names $name]} {
+          set name [dict get $names $name]
+        }
+        if {[dict exists $wanted $name]} {
+          lappend net_ports $name
+        }
+      } elseif {$line eq "*RES"} {
+        set section [expr {[llength $net_ports] ? "res" : ""}]
+      } elseif {[string match {\*END*} $line]} {
+        foreach port $net_ports {
+          dict set found $port 0.0
+        }
+        set section ""
+      }
+      continue
+    }
+    if {$unit eq "" && [regexp {^\*R_UNIT ([0-9.eE+-]+) (OHM|KOHM)$} $line -> value word]} {
+      set unit [expr {$value * ($word eq "KOHM" ? 1000.0 : 1.0)}]
+    } elseif {$line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map"} {
+      if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+        dict set names $index [string map {\\ {}} $name]
+      } elseif {$line ne ""} {
+        set section ""
+      }
+    }
+  }
+  close $handle
+  if {$unit eq ""} {
+    fail "$spef has no *R_UNIT line"
+  }
+  return $found
+}
+
 # ---------------------------------------------------------------------------
 # openroad only
 
@@ -380,4 +506,102 @@ proc ::handoff::analysis {} {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+}
+
+# ---------------------------------------------------------------------------
+# write_timing_model leaves the SDC's set_timing_derate out of its own search.
+# The model session carries the derates in its delay views instead: the late
+# (max) views scale every cell delay table of the Liberty files and every
+# resistance of the SPEF by the late derate, the early (min) views by the early
+# one. Transition and constraint tables stay as they are, as under a derate.
+
+# a copy of a Liberty file with each cell_rise and cell_fall table scaled
+proc ::handoff::scale_liberty {source target factor} {
+  set handle [open [need $source "Liberty file"]]
+  set lines [split [read $handle] \n]
+  close $handle
+  set out {}
+  set depth 0
+  set inside 0
+  set values 0
+  set scaled 0
+  set number 0
+  foreach line $lines {
+    incr number
+    if {!$inside && [regexp {^\s*(cell_rise|cell_fall)\s*\(} $line]} {
+      if {![regexp {^\s*(cell_rise|cell_fall)\s*\([^()]*\)\s*\{\s*$} $line]} {
+        fail "$source:$number: cannot read the table header: $line"
+      }
+      set inside 1
+      set depth 0
+      incr scaled
+    }
+    if {$inside} {
+      if {[regexp {^\s*values\s*\(} $line]} {
+        set values 1
+      }
+      if {$values} {
+        # numbers inside quotes, each row one string
+        set parts [split $line \"]
+        if {[llength $parts] % 2 == 0} {
+          fail "$source:$number: unbalanced quotes in a table: $line"
+        }
+        for {set at 1} {$at < [llength $parts]} {incr at 2} {
+          set row {}
+          foreach item [split [lindex $parts $at] ,] {
+            set item [string trim $item]
+            if {![string is double -strict $item]} {
+              fail "$source:$number: '$item' is no number in a table: $line"
+            }
+            lappend row [format %.6g [expr {$item * $factor}]]
+          }
+          lset parts $at [join $row ", "]
+        }
+        set line [join $parts \"]
+        if {[regexp {\)\s*;} $line]} {
+          set values 0
+        }
+      }
+      incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+      if {$depth == 0} {
+        if {$values} {
+          fail "$source:$number: a table ends inside its values"
+        }
+        set inside 0
+      }
+    }
+    lappend out $line
+  }
+  if {$inside || !$scaled} {
+    fail "$source: [expr {$scaled ? "a table does not end" : "no cell_rise or cell_fall table"}]"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  return $scaled
+}
+
+# a copy of a SPEF with its resistance unit scaled
+proc ::handoff::scale_spef {source target factor} {
+  set handle [open [need $source "SPEF"]]
+  fconfigure $handle -translation binary
+  set text [read $handle]
+  close $handle
+  set head [string range $text 0 [string first "\n*D_NET" $text]]
+  if {![regexp -line {^\*R_UNIT ([0-9.eE+-]+) (OHM|KOHM)$} $head -> unit word]} {
+    fail "$source has no *R_UNIT line"
+  }
+  regsub -line {^\*R_UNIT [^\n]*$} $text "*R_UNIT [format %.6g [expr {$unit * $factor}]] $word" text
+  set handle [open $target w]
+  fconfigure $handle -translation binary
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# runs a script's main procedure; an error is a failure with its trace
+proc ::handoff::run {} {
+  if {[catch {::handoff::main} message]} {
+    puts $::errorInfo
+    fail "error: $message"
+  }
 }
