@@ -21,7 +21,8 @@ HANDOFF_ENV = HANDOFF_FINAL=$(abspath $(FINAL)) HANDOFF_OUT=$(abspath $(HANDOFF)
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash
 HANDOFF_CHECKS = handoff-load handoff-agree handoff-netlist
 
-.PHONY: handoff handoff-views handoff-models handoff-checks $(HANDOFF_CHECKS) handoff-load-one handoff-agree-one handoff-bad
+.PHONY: handoff handoff-views handoff-models handoff-checks $(HANDOFF_CHECKS) handoff-load-one handoff-agree-one handoff-bad \
+  $(addprefix handoff-,$(HANDOFF_BAD_CASES))
 
 # a step runs into its log and passes on exit status 0 with its own PASS as the
 # last line; (1) log name, (2) settings, (3) command, (4) lines shown on PASS
@@ -148,3 +149,98 @@ handoff-agree-one:
 # the netlists are the ones sign-off's lvs compared, and the GDS is the flow's
 handoff-netlist:
 	$(call handoff_step,netlist,,tclsh scripts/handoff_netlist.tcl,4)
+
+# ---------------------------------------------------------------------------
+# each check fed a broken view must FAIL; run after make handoff. Every case
+# copies or links the good views into a folder of its own under HANDOFF_BAD
+# and breaks one of them.
+HANDOFF_BAD ?= $(HANDOFF)-bad
+HANDOFF_BAD_MODE = $(HANDOFF_FIRST)
+HANDOFF_BAD_CORNER = $(firstword $(HANDOFF_CORNERS))
+HANDOFF_BAD_LIB = rodna_dcd_$(HANDOFF_BAD_MODE)_$(HANDOFF_BAD_CORNER)
+HANDOFF_BAD_CASES = bad-load-supply bad-load-pin bad-agree-underated bad-agree-corner bad-agree-missing \
+  bad-netlist-wire bad-netlist-unparsed bad-netlist-missing
+
+# (1) case, (2) settings, (3) command: passes only if the check FAILs
+define handoff_expect_fail
+	@mkdir -p $(HANDOFF_BAD)/log
+	@$(HANDOFF_ENV) HANDOFF_OUT=$(abspath $(HANDOFF_BAD)/$(1)) $(2) $(3) > $(HANDOFF_BAD)/log/$(1).log 2>&1; status=$$?; \
+	last="$$(tail -n 1 $(HANDOFF_BAD)/log/$(1).log)"; echo "$(1): $$last"; \
+	if [ $$status -ne 0 ] && printf '%s\n' "$$last" | grep -q ': FAIL'; then echo "$(1): failed, as it must"; \
+	else echo "$(1): the check did not fail"; exit 1; fi
+endef
+
+# a folder with links to the good views, less the files named
+define handoff_bad_folder
+	@test -s $(HANDOFF)/model/modes.txt || { echo "$(1): no good views: make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD)/$(1); mkdir -p $(HANDOFF_BAD)/$(1)/lib $(HANDOFF_BAD)/$(1)/model
+	@for file in rodna_dcd.gds rodna_dcd.lef rodna_dcd.v rodna_dcd.phys.v spef; do \
+	  case " $(2) " in *" $$file "*) ;; *) ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_BAD)/$(1)/$$file;; esac; done
+	@for file in $(HANDOFF)/lib/*.lib; do \
+	  case " $(2) " in *" lib/$$(basename $$file) "*) ;; *) ln -s $(abspath $$file) $(HANDOFF_BAD)/$(1)/lib/;; esac; done
+endef
+
+handoff-bad:
+	@failed=""; \
+	for case in $(HANDOFF_BAD_CASES); do \
+	  $(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-bad: FAIL, these checks passed a broken view:$$failed"; exit 1; fi; \
+	echo "handoff-bad: PASS, every check failed on its broken view"
+
+HANDOFF_LOAD_BAD = HANDOFF_MODE=$(HANDOFF_BAD_MODE) HANDOFF_CORNER=$(HANDOFF_BAD_CORNER)
+HANDOFF_AGREE_BAD = $(HANDOFF_LOAD_BAD) HANDOFF_PORTS=$(abspath $(HANDOFF)/check/ports.$(HANDOFF_BAD_MODE).$(HANDOFF_BAD_CORNER).tsv)
+
+# the abstract without its VDD pins
+handoff-bad-load-supply:
+	$(call handoff_bad_folder,bad-load-supply,rodna_dcd.lef)
+	@awk '/^  PIN VDD$$/ {skip = 1} !skip {print} /^  END VDD$$/ {skip = 0}' $(HANDOFF)/rodna_dcd.lef > $(HANDOFF_BAD)/bad-load-supply/rodna_dcd.lef
+	$(call handoff_expect_fail,bad-load-supply,$(HANDOFF_LOAD_BAD),$(HANDOFF_OPENROAD) scripts/handoff_load.tcl)
+
+# a model that lacks one input pin
+handoff-bad-load-pin:
+	$(call handoff_bad_folder,bad-load-pin,lib/$(HANDOFF_BAD_LIB).lib)
+	@awk '/^    pin\("ed_valid"\) \{$$/ {skip = 1; depth = 0} \
+	  skip {depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next} {print}' \
+	  $(HANDOFF)/lib/$(HANDOFF_BAD_LIB).lib > $(HANDOFF_BAD)/bad-load-pin/lib/$(HANDOFF_BAD_LIB).lib
+	$(call handoff_expect_fail,bad-load-pin,$(HANDOFF_LOAD_BAD),$(HANDOFF_OPENROAD) scripts/handoff_load.tcl)
+
+# write_timing_model's own model, without the SDC's derates
+handoff-bad-agree-underated:
+	$(call handoff_bad_folder,bad-agree-underated,lib/$(HANDOFF_BAD_LIB).lib lib/$(HANDOFF_BAD_LIB).early.lib)
+	@cp $(HANDOFF)/model/$(HANDOFF_BAD_LIB).raw.lib $(HANDOFF_BAD)/bad-agree-underated/lib/$(HANDOFF_BAD_LIB).lib
+	@sed 's/^library (\(.*\)) {/library (\1_early) {/' $(HANDOFF)/model/$(HANDOFF_BAD_LIB).raw.lib \
+	  > $(HANDOFF_BAD)/bad-agree-underated/lib/$(HANDOFF_BAD_LIB).early.lib
+	$(call handoff_expect_fail,bad-agree-underated,$(HANDOFF_AGREE_BAD),$(HANDOFF_OPENROAD) scripts/handoff_agree.tcl)
+
+# the other corner's model under this corner's name
+handoff-bad-agree-corner:
+	$(call handoff_bad_folder,bad-agree-corner,lib/$(HANDOFF_BAD_LIB).lib lib/$(HANDOFF_BAD_LIB).early.lib)
+	@other=rodna_dcd_$(HANDOFF_BAD_MODE)_$(lastword $(HANDOFF_CORNERS)); \
+	ln -s $(abspath $(HANDOFF))/lib/$$other.lib $(HANDOFF_BAD)/bad-agree-corner/lib/$(HANDOFF_BAD_LIB).lib; \
+	ln -s $(abspath $(HANDOFF))/lib/$$other.early.lib $(HANDOFF_BAD)/bad-agree-corner/lib/$(HANDOFF_BAD_LIB).early.lib
+	$(call handoff_expect_fail,bad-agree-corner,$(HANDOFF_AGREE_BAD),$(HANDOFF_OPENROAD) scripts/handoff_agree.tcl)
+
+# no early companion
+handoff-bad-agree-missing:
+	$(call handoff_bad_folder,bad-agree-missing,lib/$(HANDOFF_BAD_LIB).early.lib)
+	$(call handoff_expect_fail,bad-agree-missing,$(HANDOFF_AGREE_BAD),$(HANDOFF_OPENROAD) scripts/handoff_agree.tcl)
+
+# one input of one cell moved to another net
+handoff-bad-netlist-wire:
+	$(call handoff_bad_folder,bad-netlist-wire,rodna_dcd.v)
+	@awk '!done && /\.A\(net[0-9]+\)/ {sub(/\.A\(net/, ".A(netx"); done = 1} {print}' $(HANDOFF)/rodna_dcd.v \
+	  > $(HANDOFF_BAD)/bad-netlist-wire/rodna_dcd.v
+	$(call handoff_expect_fail,bad-netlist-wire,,tclsh scripts/handoff_netlist.tcl)
+
+# a statement that is no port, wire or cell
+handoff-bad-netlist-unparsed:
+	$(call handoff_bad_folder,bad-netlist-unparsed,rodna_dcd.v)
+	@awk '{print} /^ wire / && !done {print " specify_block x;"; done = 1}' $(HANDOFF)/rodna_dcd.v \
+	  > $(HANDOFF_BAD)/bad-netlist-unparsed/rodna_dcd.v
+	$(call handoff_expect_fail,bad-netlist-unparsed,,tclsh scripts/handoff_netlist.tcl)
+
+# no netlist with the physical cells
+handoff-bad-netlist-missing:
+	$(call handoff_bad_folder,bad-netlist-missing,rodna_dcd.phys.v)
+	$(call handoff_expect_fail,bad-netlist-missing,,tclsh scripts/handoff_netlist.tcl)
