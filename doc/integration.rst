@@ -134,3 +134,199 @@ The test program uses these sequences:
    given in the interface chapter), check ``fail`` and ``macro_fail``, and
    reset the core.
    The same status is readable over AHB-Lite at ``BIST_STATUS``.
+
+Timing model and hand-off checks
+--------------------------------
+
+``make handoff`` writes the hand-off views into ``build/handoff/`` from the
+flow's final database (``6_final.odb``, ``6_final.gds``), or from another
+results folder with ``make handoff FINAL=/path/to/results``, and then checks
+each view on a fresh read. Nothing in ``build/handoff/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - made by
+   * - ``rodna_dcd.gds``
+     - the flow's ``6_final.gds``, copied
+   * - ``rodna_dcd.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: the outline, the 644
+       signal pins, ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) with
+       their six TopMetal2 pins each, and an obstruction over the whole block
+       on every layer from Metal1 to TopMetal2. The supply pins lie under the
+       TopMetal2 obstruction; the chip's grid connects to them as pins.
+   * - ``rodna_dcd.v``
+     - ``write_verilog`` without the cells of a physical class (fill, decap,
+       tap, end cap and the 5,089 antenna diodes) and without supplies
+   * - ``rodna_dcd.phys.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell of the layout
+   * - ``spef/rodna_dcd.<corner>.spef``
+     - one OpenRCX extraction as sign-off makes it (the kit's
+       ``IHP_rcx_patterns.rules``, process corner 0, cut resistances of 22
+       ohms for Cont, 20 for Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2
+       set first), written with ``*C_UNIT 1.12 PF`` for
+       ``slow_1p08V_125C`` and ``*C_UNIT 0.88 PF`` for ``fast_1p32V_m40C``.
+       On pass-10 both files are sign-off's, byte for byte, but for the date.
+   * - ``sdc/rodna_dcd.<mode>.sdc``
+     - for func, shift, capture and mbist: the mode's committed SDC read as
+       sign-off reads it (its ``[[mode]]`` files from the project's root, the
+       mode's variables and sign-off's ``SIGNOFF_MODE``, ``SIGNOFF_CORNER``
+       and ``SIGNOFF_ROLE``, the built tree, a clock latency on a pin left
+       out), clocks propagated, written by ``write_sdc``. Units are ns, pF and
+       kohm. Both corners are loaded with their SPEF, so each port budget
+       refers to the register nearest the mean clock arrival at both corners;
+       sign-off, one corner at a time, may pick another register of the same
+       tree. Apart from that register and its capacitance unit (fF) sign-off's
+       ``effective.sdc`` of pass-10 is the same, line for line.
+   * - ``lib/rodna_dcd_func_<corner>.lib``
+     - the timing model (below), read with ``read_liberty -max``
+   * - ``lib/rodna_dcd_func_<corner>.early.lib``
+     - its early companion, read with ``read_liberty -min``
+
+The timing model
+~~~~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in an openroad
+session of its own that loads one corner alone: the corner's libraries as
+``flow/config.mk`` gives them (``sg13g2_stdcell_slow_1p08V_125C`` and the
+SRAMs' ``*_slow_1p08V_125C``, or ``sg13g2_stdcell_fast_1p32V_m40C`` and the
+SRAMs' ``*_fast_1p32V_m55C``), the final database, that corner's SPEF and the
+mode's SDC without the clock ports' driving cell
+(``model/rodna_dcd.<mode>.model.sdc``), with propagated clocks and sign-off's
+analysis settings. No timing is updated ahead of the model: the timer would
+keep each net's reduced load with the SDC's 20 fF port load in it, and the
+model would add the load again.
+
+For an input, the model's setup is the largest ``D - L + m`` and its hold the
+largest ``L - D + m`` over the paths from the port to the registers of one
+clock, with ``D`` the data's arrival at the register (the ``sg13g2_buf_4``
+driver of the port included), ``L`` the clock's latency from its port and
+``m`` the register's setup or hold time; for an output, the clock-to-output is
+the arrival after the clock edge at the port's 20 fF. Clock uncertainty and the
+port budgets are the chip's and are not in the model.
+
+``write_timing_model`` leaves the SDC's ``set_timing_derate`` out of its own
+search, whatever the derate (tried with global, library-cell and instance
+derates of up to 1.5), so its model is nominal. ``scripts/handoff_patch.tcl``
+carries the SDC's 5% derates into it from the block's own STA at the ports
+(``scripts/handoff_ports.tcl``, the same session setup with the derates):
+each setup and hold table gains the derated value of the worst path less that
+path's value without derates (``D`` and ``L`` divided by their factors), each
+clock-to-output table the latest derated arrival less that arrival without
+derates, and the clock insertion delays are multiplied by the late (max) and
+early (min) factors. A derate changes no slew, so the transition tables stay.
+Without this, the slow model is up to 0.27 ns optimistic in setup, hold and
+clock-to-output (``make handoff-bad``, below). The model holds the block's
+derates, so the chip must not derate the instance's arcs again: an instance
+derate of 1.0 on the block (``set_timing_derate -early -cell_delay 1.0`` and
+``-late``, on the instance) keeps a global derate off them.
+
+A Liberty arc has one clock-to-output. The model's is the latest; the
+earliest is up to 0.51 ns (slow) and 0.21 ns (fast) earlier, on the
+``mr_req_*`` outputs, and a chip's hold check on those outputs would pass with
+that much too much room. The early companion holds the earliest clock-to-output
+(its tables moved by the earliest derated arrival less the latest arrival
+without derates) and is otherwise the same model, under a library name of its
+own, so that a timer reads both: the model with ``-max`` and the companion
+with ``-min``. The model also turns the supply pins, which
+``write_timing_model`` lists as inputs, into ``pg_pin`` groups with a
+``voltage_map``.
+
+Models are written for func and mbist at both corners. On pass-10 the mbist
+models are the func models but for their library name, so only func is
+delivered; ``make handoff`` compares them again on each run (to 1 ps, in
+``model/modes.txt``) and delivers mbist where its port timing differs. Shift
+and capture get their SDC and no model.
+
+Eighteen pins have no arc in func: ``scan_en`` and ``test_clk`` are held by
+case analysis, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[2:1]``
+connect to nothing in the netlist, and ``mr_req_len[3:1]`` and ``mw_strb``
+are driven by tie cells.
+
+The checks
+~~~~~~~~~~
+
+``make handoff`` runs three checks after the views; each prints PASS or FAIL
+as its last line, exits non-zero on FAIL, and fails on a missing file, a line
+it can't read or an error.
+
+``handoff-load``
+   For each delivered model and corner: reads the kit's technology and cell
+   LEF, ``rodna_dcd.lef``, the corner's cell Liberty, the model (``-max``) and
+   its companion (``-min``) in openroad, writes a top ``rodna_top`` with one
+   ``rodna_dcd`` and a port for each signal pin, and links it. The abstract
+   must be a BLOCK with an obstruction on every routing layer and six
+   TopMetal2 pins on each of ``VDD`` (power) and ``VSS`` (ground) inside the
+   outline; its signal pins, the model's pins and the ports of
+   ``rodna_dcd.v`` must be the same 644 names with the same directions, and
+   every pin of the instance must link to a port of the model. Each port's arcs
+   go to ``check/arcs.<mode>.<corner>.txt``.
+
+``handoff-agree``
+   For each delivered model and corner: measures the block's port timing
+   afresh (``handoff_ports.tcl`` on the final database with the hand-off SPEF
+   and model SDC, its port budgets left out since each port is launched at its
+   clock's edge, only that clock's registers capturing), then reads the model
+   and its companion in the one-instance top with the block's clocks
+   (propagated) and output loads, no derate and no driver, and measures it the
+   same way. Every setup and hold, and every latest and earliest
+   clock-to-output, must have its match on the other side and agree within
+
+   * 5 ps for an input's setup and hold, and
+   * 5 ps plus the port's load times the resistance of its net for an
+     output's clock-to-output.
+
+   The figure is derived as follows. For an input, the model keeps the
+   worst path without derates and gains the derate of the worst path with
+   them; the two differ only where derating reorders a port's paths, and then
+   by 5% of the difference of the two paths' ``D + L`` at most. 5 ps allows
+   that difference to be 100 ps; on pass-10 the largest is 2.7 ps. For an
+   output, ``write_timing_model`` builds the table from the port driver's
+   delay into a lumped load, so it sees the chip's load at the driver, where
+   the block's STA sees it behind the port net's resistance: the model reads
+   early by up to that resistance times the load (the Elmore delay of the load
+   through the net). The check takes the sum of the net's resistors from the
+   SPEF, which is at least the resistance from the driver to the pin; on
+   pass-10 the largest is 1,271 ohms on ``de_out[119]``, 25.4 ps at 20 fF.
+   The 5 ps also covers the tables' linear interpolation between their load
+   points and their rounding to 0.01 ps.
+
+   On pass-10 the largest differences are 2.5 ps (setup) and 1.7 ps (hold) at
+   the slow corner and 1.1 ps and 2.7 ps at the fast corner, and -13.9 ps
+   (slow) and -16.1 ps (fast) in clock-to-output, on ``de_out[119]``, where
+   30.4 ps is allowed. No figure of either side lacks its match: 632 setup,
+   628 hold and 614 clock-to-output figures a corner.
+
+``handoff-netlist``
+   The netlists are the ones that sign-off's lvs compared, and the GDS is the
+   flow's. Sign-off's lvs compares the GDS with the connections of the
+   database that its layout step exports from the same ``6_final.odb``
+   (``layout/final.odb``), and writes that database's netlists beside it:
+   ``layout/final.v`` (no supplies, no cell without a signal pin) and
+   ``layout/final.pg.v`` (with supplies). ``rodna_dcd.v`` must be
+   ``layout/final.v`` less its antenna diodes, and ``rodna_dcd.phys.v`` less
+   its fill cells must be ``layout/final.pg.v``, statement for statement; every
+   statement must be a module, port, wire, assign or an instance of a kit
+   cell or macro. ``HANDOFF_SIGNOFF`` names sign-off's output
+   (``build/signoff/rodna_dcd``). ``make handoff`` does not repeat lvs: on
+   pass-10, ``rodna_dcd.v`` holds the 72,706 instances of the database that
+   lvs matched to the GDS, and ``rodna_dcd.phys.v`` those and the 377,655
+   fill cells.
+
+``make handoff-bad``, after ``make handoff``, feeds each check broken views
+in folders of their own under ``build/handoff-bad/`` and passes only if every
+check fails on them: an abstract without its ``VDD`` pins, a model without the
+``ed_valid`` pin, ``write_timing_model``'s own model without the derates (off
+by up to 0.27 ns), the fast model under the slow model's name (off by up to
+3.2 ns), a missing early companion, a netlist with one cell input moved to
+another net, a netlist with a statement that is no port, wire or cell, and a
+missing ``rodna_dcd.phys.v``.
+
+The views and checks run as make jobs, three at a time, each openroad session
+on one thread. On pass-10's database ``make handoff`` took 9 min 20 s: 6 min
+for the views (the SDC of each mode about 2 min, since ``at_mean_arrival``
+walks every register's clock path at both corners, and the block's port
+timing 2.5 min a corner) and 3 min for the checks, most of it measuring the
+block's port timing again. It runs after ``make signoff``'s other steps, whose
+``layout/final.v`` the netlist check needs.
