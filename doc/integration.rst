@@ -172,13 +172,15 @@ each view on a fresh read. Nothing in ``build/handoff/`` is committed.
      - for func, shift, capture and mbist: the mode's committed SDC read as
        sign-off reads it (its ``[[mode]]`` files from the project's root, the
        mode's variables and sign-off's ``SIGNOFF_MODE``, ``SIGNOFF_CORNER``
-       and ``SIGNOFF_ROLE``, the built tree, a clock latency on a pin left
-       out), clocks propagated, written by ``write_sdc``. Units are ns, pF and
+       and ``SIGNOFF_ROLE``, the last two those of the slow corner, the built
+       tree, a clock latency on a pin left out), clocks propagated, written by
+       ``write_sdc``. Units are ns, pF and
        kohm. Both corners are loaded with their SPEF, so each port budget
        refers to the register nearest the mean clock arrival at both corners;
        sign-off, one corner at a time, may pick another register of the same
        tree. Apart from that register and its capacitance unit (fF) sign-off's
-       ``effective.sdc`` of pass-10 is the same, line for line.
+       ``effective.sdc`` of pass-10 is the same, line for line, in every mode
+       and at both corners.
    * - ``lib/rodna_dcd_func_<corner>.lib``
      - the timing model (below), read with ``read_liberty -max``
    * - ``lib/rodna_dcd_func_<corner>.early.lib``
@@ -324,9 +326,10 @@ another net, a netlist with a statement that is no port, wire or cell, and a
 missing ``rodna_dcd.phys.v``.
 
 The views and checks run as make jobs, three at a time, each openroad session
-on one thread. On pass-10's database ``make handoff`` took 9 min 20 s: 6 min
-for the views (the SDC of each mode about 2 min, since ``at_mean_arrival``
-walks every register's clock path at both corners, and the block's port
-timing 2.5 min a corner) and 3 min for the checks, most of it measuring the
-block's port timing again. It runs after ``make signoff``'s other steps, whose
-``layout/final.v`` the netlist check needs.
+on one thread. On pass-10's database ``make handoff`` took 9 min 4 s (and
+9 min 20 s in an earlier run): 5 min 27 s for the views, in which the SDC of
+each mode takes about 2 min, since ``at_mean_arrival`` walks every register's
+clock path at both corners, and the block's port timing 2.5 min a corner; and
+3 min 36 s for the checks, most of it measuring the block's port timing again.
+It runs after ``make signoff``'s other steps, whose ``layout/final.v`` the
+netlist check needs.

@@ -124,7 +124,7 @@ proc ::handoff::main {} {
     ::handoff::say [format "%4d %s figures, largest difference %s ns (%s)" [dict get $counts $kind] $what {*}[dict get $worst $kind]]
   }
   foreach side {late early} {
-    ::handoff::say "smallest room left on a $side clock-to-output: [lindex [dict get $worst ${side}_margin] 0] ns ([lindex [dict get $worst ${side}_margin] 1])"
+    ::handoff::say "least room left on the [expr {$side eq "late" ? "latest" : "earliest"}] clock-to-output: [lindex [dict get $worst ${side}_margin] 0] ns ([lindex [dict get $worst ${side}_margin] 1])"
   }
   foreach line [lrange $failed 0 29] {
     ::handoff::say "  $line"
