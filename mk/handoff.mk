@@ -99,7 +99,8 @@ $(HANDOFF)/lib/rodna_dcd_$(1)_$(2).lib: $(HANDOFF)/model/rodna_dcd_$(1)_$(2).raw
 	$$(call handoff_step,patch.$(1).$(2),HANDOFF_RAW=$$(abspath $$<) HANDOFF_PORTS=$$(abspath $$(word 2,$$^)) \
 	  HANDOFF_LIB=$$(abspath $$@) HANDOFF_LEF=$$(abspath $(HANDOFF)/rodna_dcd.lef),tclsh scripts/handoff_patch.tcl,1)
 
-$(HANDOFF)/check/ports.$(1).$(2).tsv: $(HANDOFF)/sdc/rodna_dcd.$(1).sdc
+# the check reads the views as they are, whatever FINAL is now
+$(HANDOFF)/check/ports.$(1).$(2).tsv: $(HANDOFF)/model/rodna_dcd.$(1).model.sdc $(HANDOFF)/spef/rodna_dcd.$(2).spef
 	@mkdir -p $(HANDOFF)/check
 	$$(call handoff_step,check.ports.$(1).$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_PORTS=$$(abspath $$@),$(HANDOFF_OPENROAD) scripts/handoff_ports.tcl,1)
 endef
