@@ -251,7 +251,10 @@ The checks
 
 ``make handoff`` runs three checks after the views; each prints PASS or FAIL
 as its last line, exits non-zero on FAIL, and fails on a missing file, a line
-it can't read or an error.
+it can't read or an error. Each also runs alone on the views in
+``build/handoff/`` (``make handoff-load``, ``handoff-agree``,
+``handoff-netlist``); ``handoff-agree`` then needs the same ``FINAL`` as the
+views, since it times the block's own database.
 
 ``handoff-load``
    For each delivered model and corner: reads the kit's technology and cell
