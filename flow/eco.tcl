@@ -259,7 +259,8 @@ global_route -start_incremental
 # take a strong buffer before repair: IHP has no larger o21ai, nand3 or nand4,
 # and repair met such nets with estimates on the wires that it had changed.
 isolate_weak_drivers 1.5
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+source [file join $::env(RODNA_ROOT) flow repair_design.tcl]
+repair_design_helper
 repair_timing -setup -verbose
 # each repair uncovers further weak drivers (pass-9: 10, then 8)
 for {set sets 0} {$sets < 3 && [isolate_weak_drivers] > 0} {incr sets} {
