@@ -82,3 +82,19 @@ gets 50 rounds.
 A third trial, 11b on b026b88 at four threads, was stopped at round 20: its
 overflow fell as the full run's did (1,544 report lines at round 15 against
 1,484), so routability-driven placement stays off.
+
+Second full run
+---------------
+
+``make signoff`` on a clone of 0bc7064 at eight threads; ``flow/eco.tcl`` was
+brought to 90b6925 before routing, so that the ECO's repair_design holds the
+nets into dont_touch cells as placement does. The longest-wire repair found
+14 long wires at placement in place of 1,347, and global routing ended clean
+after 13 rounds with 7.34 m of wire, as pass-10's did. Setup was -0.009 ns
+after the tree (placement parasitics at max RC) and -1.419 ns at the first
+global route with max RC, which the stage's repair brought to -0.136 ns on
+7 endpoints (lane products), where pass-10's nominal figures read 0.000.
+
+A hedge at five threads with a placement density of 0.50 in place of 0.55
+reached global routing at the same time and was stopped: placement ended at
+-1.411 ns, the tree at -1.106 ns, and the first route at 8.73 m of wire.
