@@ -7,7 +7,7 @@ SIGNOFF_PARASITICS ?= build/signoff/rodna_dcd/parasitics
 SPEF ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef) $(wildcard $(FINAL_DIR)/6_final.spef))
 SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef)
 PHYS_DIR ?= build/phys
-PHYS_CHECKS = hold-area clock-tree floorplan-figures ir-bist correlate
+PHYS_CHECKS = hold-area clock-tree floorplan-figures ir-bist correlate clock-share
 
 .PHONY: phys-checks $(PHYS_CHECKS)
 
@@ -34,6 +34,10 @@ floorplan-figures:
 
 ir-bist:
 	$(call phys_check,ir_bist)
+
+# the clock's part of each failing setup path's slack
+clock-share:
+	$(call phys_check,clock_share)
 
 # the flow's timing against sign-off's tables; it extracts on its own, so SPEF is dropped
 correlate: export SIGNOFF = $(dir $(SIGNOFF_PARASITICS))
