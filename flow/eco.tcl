@@ -94,15 +94,15 @@ proc trims {pattern} {
   }]]
 }
 
-# Weak drivers of long routed nets on paths that still miss setup: repair
-# cannot buffer some of these nets (RSZ-0075: pass-9's worst path, an
-# o21ai_1 and a nand3_1 driving 234 and 208 fF at 3.5 and 3.2 ns of slew)
-# and has no larger size of those gates, so a strong buffer beside the
-# driver takes the wire. insert_buffer leaves the loads on the routed net,
-# whose extracted parasitics then stay right, and gives the driver a new
-# short net. On pass-9's routed database, before routing again: repair
-# alone -1.758 ns; with one set of 10 drivers and a second repair, -1.086.
-proc isolate_weak_drivers {{slew_limit 0}} {
+# Weak drivers of long routed nets: repair cannot buffer some of these nets
+# (RSZ-0075: pass-9's worst path, an o21ai_1 and a nand3_1 driving 234 and
+# 208 fF at 3.5 and 3.2 ns of slew) and has no larger size of those gates, so
+# a strong buffer beside the driver takes the wire. insert_buffer leaves the
+# loads on the routed net, whose extracted parasitics then stay right, and
+# gives the driver a new short net. Drivers are chosen by slew alone: chosen
+# from the paths still failing after repair, pass-11's first round took the
+# same lane product path from -0.255 to -0.535 ns in three sets.
+proc isolate_weak_drivers {slew_limit} {
   set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
   set round 1
   while {[lsearch -glob $names eco_${round}_isolate_*] >= 0} {
@@ -111,22 +111,11 @@ proc isolate_weak_drivers {{slew_limit 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set drivers [dict create]
-  if {$slew_limit > 0} {
-    foreach cell [get_cells *] {
-      set master [get_property $cell ref_name]
-      if {![regexp {^sg13g2_.*_[12]$} $master] || [string match *dlygate* $master]} continue
-      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        if {[get_property $pin slew_max] > $slew_limit} {
-          dict set drivers [get_full_name $pin] $pin
-        }
-      }
-    }
-  } else {
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {![regexp {_[12]$} $cell] || [get_property $pin slew_max] < 0.8} continue
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^sg13g2_.*_[12]$} $master] || [string match *dlygate* $master]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $pin slew_max] > $slew_limit} {
         dict set drivers [get_full_name $pin] $pin
       }
     }
@@ -147,7 +136,7 @@ proc isolate_weak_drivers {{slew_limit 0}} {
       -buffer_name ${stem}_buffer -net_name ${stem}_net
     incr added
   }
-  puts "eco: set $round, $added weak drivers isolated behind sg13g2_buf_8 ([expr {$slew_limit > 0 ? "slew over $slew_limit ns" : "failing paths"}])"
+  puts "eco: set $round, $added weak drivers with slew over $slew_limit ns isolated behind sg13g2_buf_8"
   return $added
 }
 
@@ -262,10 +251,6 @@ isolate_weak_drivers 1.5
 source [file join $::env(RODNA_ROOT) flow repair_design.tcl]
 repair_design_helper
 repair_timing -setup -verbose
-# each repair uncovers further weak drivers (pass-9: 10, then 8)
-for {set sets 0} {$sets < 3 && [isolate_weak_drivers] > 0} {incr sets} {
-  repair_timing -setup -verbose
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
 
