@@ -168,6 +168,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set polarity 0
   set previous_tree ""
   set latched 0
+  set lockups {}
   while {1} {
     set loads [scan_loads $net]
     if {[llength $loads] == 0} {
@@ -211,6 +212,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         fail "chain $chain: lockup latch $name is on the $tree tree, the flop before it on the $previous_tree tree"
       }
       set latched 1
+      lappend lockups $position
     } else {
       set tree [clock_tree [[$inst findITerm CLK] getNet]]
       if {$tree ni {core fabric}} {
@@ -236,6 +238,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [$output getNet]
   }
   lappend lengths $stage
+  lappend lockup_positions [expr {[llength $lockups] ? [join $lockups ,] : "-"}]
 }
 
 # scan flops off the chains hold their functional input
@@ -250,9 +253,8 @@ foreach inst [array names scan_flop] {
 
 set handle [open $::env(OUT) w]
 puts $handle "# scan chains of [$block getName], traced in [file tail $::env(ODB)]"
-puts $handle "# stage: shift clocks from scan_in to the element's output; polarity 1: the element holds the inverse of scan_in"
 for {set chain 0} {$chain < $chains} {incr chain} {
-  puts $handle "# chain $chain: [lindex $lengths $chain] flops"
+  puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [lindex $lengths $chain] lockup [lindex $lockup_positions $chain]"
 }
 puts $handle "# chain position stage polarity instance cell clock"
 foreach line $lines {
@@ -261,7 +263,9 @@ foreach line $lines {
 close $handle
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  puts "chain order: chain $chain, [lindex $lengths $chain] flops"
+  set lockup [lindex $lockup_positions $chain]
+  set latch [expr {$lockup eq "-" ? "no lockup latch" : "lockup latch at position $lockup"}]
+  puts "chain order: chain $chain, [lindex $lengths $chain] flops, $latch"
 }
 puts "chain order: [tcl::mathop::+ {*}$lengths] flops on $chains chains, $tied scan flops tied off"
 puts "chain order: wrote $::env(OUT)"

@@ -3,7 +3,8 @@
 # Shifts patterns through the eight chains of a gate-level netlist written from
 # the database. Environment: ODB (database), NETLIST (netlist to simulate
 # instead of one written from ODB), ORDER (chain order to check instead of the
-# one traced in ODB), SCAN_BUILD (build folder), SEED.
+# one traced in ODB), SCAN_BUILD (build folder), ORDER_OUT (where the chain
+# order goes after a pass), SEED, THREADS.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
@@ -18,7 +19,8 @@ proc setting {name default} {
 set database [file normalize [setting ODB build/flow/results/ihp-sg13g2/rodna_dcd/base/6_final.odb]]
 set build [file normalize [setting SCAN_BUILD build/scan/run]]
 set seed [setting SEED 1]
-set threads 4
+set order_out [file normalize [setting ORDER_OUT build/scan/chain_order.txt]]
+set threads [setting THREADS 3]
 
 proc fail {message} {
   puts "scan shift: $message"
@@ -64,6 +66,7 @@ foreach file [concat $liberty $srams] {
 }
 
 file delete -force $build
+file delete -force $order_out
 file mkdir $build
 
 # netlist and chain order from the database
@@ -137,7 +140,7 @@ run "cell models" 300 [file join $build cells.log] \
 set handle [open $order]
 set probes {}
 while {[gets $handle line] >= 0} {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
+  if {[string match #* $line] || [string match "chain *" $line] || [string trim $line] eq ""} continue
   set fields [regexp -all -inline {\S+} $line]
   if {[llength $fields] != 7} {
     close $handle
@@ -181,8 +184,29 @@ foreach line [regexp -all -inline -line {^(?:chain .*|\d+ element checks.*)$} $t
 if {$status || ![regexp -line {^SCAN SHIFT PASS$} $text] || [regexp -line {^(ERROR |SCAN SHIFT FAIL)} $text]} {
   fail "simulation failed, see $log"
 }
-set lengths [regexp -all -inline -line {^chain \d+: length \d+} $text]
-if {[llength $lengths] != 8} {
-  fail "simulation reported [llength $lengths] chains, see $log"
+
+# the order file's own lengths against those the marker measured
+set handle [open $order]
+set headers [regexp -all -inline -line {^chain \d+ .*$} [read $handle]]
+close $handle
+if {[llength $headers] != 8} {
+  fail "[llength $headers] chain header lines in $order, not 8"
 }
-puts "scan shift: PASS ([join [lmap entry $lengths {lindex $entry end}] {, }] flops)"
+set lengths {}
+foreach header $headers {
+  if {![regexp {^chain (\d+) \S+ \S+ length (\d+) lockup \S+$} $header -> chain length]} {
+    fail "chain header not understood: $header"
+  }
+  if {![regexp -line "^chain $chain: length \\d+, measured (\\d+)," $text -> measured]} {
+    fail "the simulation reports no length for chain $chain, see $log"
+  }
+  if {$measured != $length} {
+    fail "chain $chain: the order file gives $length flops, the simulation measured $measured"
+  }
+  lappend lengths $length
+}
+
+file mkdir [file dirname $order_out]
+file copy -force $order $order_out
+puts "scan shift: chain order in $order_out"
+puts "scan shift: PASS ([join $lengths {, }] flops)"
