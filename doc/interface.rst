@@ -524,44 +524,183 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 (An Introduction to Mixed-Signal IC Test and
-Measurement, chapter 16, section 16.3.2) with a 4-bit instruction register,
-which captures 0001. TDO changes on the falling edge of ``tck`` and is low
-outside the Shift states. Data registers shift least significant bit first.
-``trst_n`` resets the controller asynchronously, and ``tms`` must be high
-while ``trst_n`` rises, so that the controller stays in Test-Logic-Reset
-whatever the release does to its flops.
+Measurement, chapter 16, section 16.3.2). TDO changes on the falling edge of
+``tck`` and is low outside the Shift states. Every register shifts least
+significant bit first. ``trst_n`` resets the controller asynchronously, and
+``tms`` must be high while ``trst_n`` rises, so that the controller stays in
+Test-Logic-Reset whatever the release does to its flops.
 
-.. list-table::
+The four tables of this section are the TAP instruction table of the test
+program. ``make tap-table`` checks their codes, lengths and bit order against
+the RTL and writes them to ``build/testprog/tap_table.txt``.
+
+.. list-table:: TAP registers
+   :header-rows: 1
+
+   * - register
+     - length
+     - captures
+   * - instruction
+     - 4
+     - ``0001``
+   * - bypass
+     - 1
+     - ``0``
+   * - BIST_STATUS
+     - 16
+     - ``{done, fail, running, macro_fail[12:0]}``
+
+.. list-table:: TAP instructions
    :header-rows: 1
 
    * - IR
      - instruction
      - data register
      - effect
-   * - 1111
+   * - ``1111``
      - BYPASS
-     - 1 bit, captures 0
+     - bypass
      - reset instruction, and every unlisted code
-   * - 0010
+   * - ``0010``
      - CHAIN
-     - 1 bit, captures 0
+     - bypass
      - test mode: ``test_clk`` drives both trees and the chains run between
        ``scan_in`` and ``scan_out``
-   * - 0100
+   * - ``0100``
      - BIST_START
-     - 1 bit, captures 0
+     - bypass
      - each entry to Run-Test/Idle starts memory BIST, unless it is running
-   * - 0101
+   * - ``0101``
      - BIST_STATUS
-     - 16 bits
-     - captures ``{done, fail, running, macro_fail[12:0]}``
+     - BIST_STATUS
+     - reads the BIST status
 
-``macro_fail`` bit n belongs to macro n in this order: ``wc_y0_f``,
-``wc_y1_f``, ``wc_c_f``, ``wc_y0_b``, ``wc_y1_b``, ``wc_c_b``, ``cq_0``,
-``cq_1``, ``cq_2``, ``cq_3``, ``hv``, ``os_0``, ``os_1``. ``fail`` is their
-OR. ``done`` and ``running`` reach the TAP through synchronizers, and
+.. list-table:: BIST_STATUS bits
+   :header-rows: 1
+
+   * - bit
+     - field
+     - macro
+     - BIST group
+   * - 15
+     - ``done``
+     -
+     -
+   * - 14
+     - ``fail``
+     -
+     -
+   * - 13
+     - ``running``
+     -
+     -
+   * - 12
+     - ``macro_fail[12]``
+     - ``os_1``
+     - 4
+   * - 11
+     - ``macro_fail[11]``
+     - ``os_0``
+     - 4
+   * - 10
+     - ``macro_fail[10]``
+     - ``hv``
+     - 4
+   * - 9
+     - ``macro_fail[9]``
+     - ``cq_3``
+     - 3
+   * - 8
+     - ``macro_fail[8]``
+     - ``cq_2``
+     - 3
+   * - 7
+     - ``macro_fail[7]``
+     - ``cq_1``
+     - 3
+   * - 6
+     - ``macro_fail[6]``
+     - ``cq_0``
+     - 3
+   * - 5
+     - ``macro_fail[5]``
+     - ``wc_c_b``
+     - 2
+   * - 4
+     - ``macro_fail[4]``
+     - ``wc_y1_b``
+     - 2
+   * - 3
+     - ``macro_fail[3]``
+     - ``wc_y0_b``
+     - 2
+   * - 2
+     - ``macro_fail[2]``
+     - ``wc_c_f``
+     - 1
+   * - 1
+     - ``macro_fail[1]``
+     - ``wc_y1_f``
+     - 1
+   * - 0
+     - ``macro_fail[0]``
+     - ``wc_y0_f``
+     - 1
+
+A ``macro_fail`` bit is set when its macro has failed, and ``fail`` is their
+OR. ``running`` is high while a run is in progress and ``done`` rises when it
+ends. ``done`` and ``running`` reach the TAP through synchronizers, and
 ``fail`` and ``macro_fail`` read as zero until ``done`` has arrived, so a
-captured word never mixes bits from before and after the end of a run.
+captured word never mixes bits from before and after the end of a run. The same
+16 bits are read over AHB-Lite in ``BIST_STATUS``.
+
+The test program runs BIST with the steps below, from any TAP state and with
+the core out of reset. Bits are listed in TCK order. TMS and TDI are applied
+before the rising edge, and TDO is compared at that edge (``x`` is not
+compared). A single bit holds for every TCK of its step. The read step shows
+the word of a run in which every macro passes. The wait assumes ``clk_core`` at
+137 MHz and ``tck`` at 20 MHz, and covers the run length given under memory
+BIST with 6.7% to spare.
+
+.. list-table:: TCK sequence for BIST
+   :header-rows: 1
+
+   * - step
+     - TCK
+     - TMS
+     - TDI
+     - TDO
+     - state after the step
+   * - reset
+     - 6
+     - ``111110``
+     - ``0``
+     - ``x``
+     - Run-Test/Idle
+   * - start
+     - 10
+     - ``1100000110``
+     - ``0000001000``
+     - ``xxxx1000xx``
+     - Run-Test/Idle, with BIST started
+   * - wait
+     - 3,200
+     - ``0``
+     - ``0``
+     - ``x``
+     - Run-Test/Idle
+   * - select
+     - 10
+     - ``1100000110``
+     - ``0000101000``
+     - ``xxxx1000xx``
+     - Run-Test/Idle
+   * - read
+     - 21
+     - ``100000000000000000110``
+     - ``0``
+     - ``xxx0000000000000001xx``
+     - Run-Test/Idle
 
 Entering or leaving CHAIN switches the clock trees without glitch protection,
 so the test program resets both domains after leaving it.
@@ -573,7 +712,7 @@ BIST tests the 13 macros through their BIST ports at ``clk_core`` speed with
 March C- on a solid and a checkerboard background (chapter 16, section 16.4.2
 of the same book), in four groups run one after another: the forward window
 banks, the backward window banks, the coefficient queue, then the header store
-and the staging banks. A run takes about 21,000 cycles.
+and the staging banks.
 
 When BIST starts the core lowers ``ed_ready``, issues no more read requests and
 waits for every outstanding read answer. Each macro then has one idle cycle
@@ -581,6 +720,20 @@ before and after each change of its BIST enable. ``running`` rises after the
 entry idle cycle and ``done`` after the exit idle cycle. The status holds until
 the next core reset, which is required before decoding resumes. The
 configuration refresh then restores the programmed registers.
+
+.. list-table:: BIST run length
+   :header-rows: 1
+
+   * - from
+     - to
+     - ``clk_core`` cycles
+   * - the TCK edge that enters Run-Test/Idle under BIST_START
+     - ``done`` read over AHB-Lite
+     - 20,550
+
+The run length was measured by ``make final-bist`` on the final netlist of run
+pass-10 with no read outstanding at the start. Outstanding read answers add
+the time the memory controller takes to return them.
 
 Where requests meet
 -------------------
