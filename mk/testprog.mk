@@ -1,4 +1,4 @@
-.PHONY: tap-table tap-table-bad
+.PHONY: tap-table tap-table-bad final-bist final-bist-fault final-bist-bad
 
 # TAP instruction table from the interface chapter, checked against the RTL
 tap-table:
@@ -6,3 +6,15 @@ tap-table:
 
 tap-table-bad:
 	tclsh scripts/tap_table_bad.tcl
+
+# BIST started and read through the TAP on the final database, or on ODB=...
+FAULT_MACRO ?= hv
+
+final-bist: tap-table
+	tclsh scripts/final_bist.tcl
+
+final-bist-fault: tap-table
+	FAULT=$(FAULT_MACRO) tclsh scripts/final_bist.tcl
+
+final-bist-bad: tap-table
+	tclsh scripts/final_bist_bad.tcl
