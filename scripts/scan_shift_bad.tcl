@@ -27,7 +27,7 @@ if {![file readable $database]} {
 
 # chain order of the good database
 set good_order [file join $build good_order.txt]
-if {[catch {exec env ODB=$database OUT=$good_order openroad -exit -no_init -no_splash -threads 4 \
+if {[catch {exec env ODB=$database OUT=$good_order openroad -exit -no_init -no_splash -threads 3 \
     scripts/chain_order.tcl >& [file join $build good_order.log]}]} {
   fail "the good database gives no chain order, see [file join $build good_order.log]"
 }
@@ -112,7 +112,7 @@ spoil no_lockup [string map [list LATCH [instance_at $latch] FLOP [instance_at [
   [$flop findITerm SCD] connect $input
 }]
 
-# chain order with two chain 5 flops swapped, and one chain 2 flop left out and the rest renumbered
+# chain order with two chain 5 flops swapped, and one chain 2 flop left out and the rest and the header renumbered
 set swap [flop_at 5 100]
 set first [regexp -all -inline {\S+} [lindex $order_lines $swap]]
 set second [regexp -all -inline {\S+} [lindex $order_lines [expr {$swap + 1}]]]
@@ -134,12 +134,28 @@ foreach line $order_lines {
     lset line 1 [expr {[lindex $line 1] - 1}]
     lset line 2 [expr {[lindex $line 2] - 1}]
   }
+  if {[lrange $line 0 1] eq {chain 2}} {
+    lset line 5 [expr {[lindex $line 5] - 1}]
+  }
   lappend doctored [join $line " "]
   incr index
 }
 set handle [open [file join $build doctored_order.txt] w]
 puts $handle [join $doctored \n]
 close $handle
+
+# chain order whose header gives chain 4 one flop more, and one whose header moves the lockup latch
+proc header_changed {name pattern replacement} {
+  set text [regsub -line $pattern [join $::order_lines \n] $replacement]
+  if {$text eq [join $::order_lines \n]} {
+    fail "no header line matches $pattern"
+  }
+  set handle [open [file join $::build $name.txt] w]
+  puts $handle $text
+  close $handle
+}
+header_changed header_length {^chain 4 (\S+) (\S+) length (\d+) } {chain 4 \1 \2 length 1291 }
+header_changed header_lockup {^chain 7 (\S+) (\S+) length (\d+) lockup \d+$} {chain 7 \1 \2 length \3 lockup 647}
 
 # each case: environment, then the chains its errors must name, or a message it must print
 set cases [list \
@@ -148,13 +164,15 @@ set cases [list \
   untied_flop [list ODB=[file join $build untied.odb]] {} {is on no chain, and its SCE and SCD are not tied low} \
   no_lockup [list ODB=[file join $build no_lockup.odb]] {} {without a lockup latch} \
   broken_netlist [list ODB=$database NETLIST=[file join $build broken.v]] {3} {} \
-  doctored_order [list ODB=$database ORDER=[file join $build doctored_order.txt]] {2 5} {}]
+  doctored_order [list ODB=$database ORDER=[file join $build doctored_order.txt]] {2 5} {} \
+  header_length [list ODB=$database ORDER=[file join $build header_length.txt]] {4} {} \
+  header_lockup [list ODB=$database ORDER=[file join $build header_lockup.txt]] {7} {}]
 
 set failed_as_expected 0
 foreach {name settings chains message} $cases {
   set folder [file join $build $name]
   set start [clock seconds]
-  set status [catch {exec env SCAN_BUILD=$folder {*}$settings tclsh scripts/scan_shift.tcl 2>@1} output]
+  set status [catch {exec env SCAN_BUILD=$folder ORDER_OUT=[file join $folder chain_order_out.txt] {*}$settings tclsh scripts/scan_shift.tcl 2>@1} output]
   set seconds [expr {[clock seconds] - $start}]
   set handle [open [file join $build $name.log] w]
   puts $handle $output
