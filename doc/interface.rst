@@ -532,7 +532,8 @@ Test-Logic-Reset whatever the release does to its flops.
 
 The four tables of this section are the TAP instruction table of the test
 program. ``make tap-table`` checks their codes, lengths and bit order against
-the RTL and writes them to ``build/testprog/tap_table.txt``.
+the RTL and writes them, with the run length given under memory BIST, to
+``build/testprog/tap_table.txt``.
 
 .. list-table:: TAP registers
    :header-rows: 1

@@ -138,16 +138,26 @@ Project scripts and flow runs
    * - ``scan_shift``
      - shifts patterns through every chain of the final netlist
        (``scripts/scan_shift.tcl``), checking every bit and every flop against
-       the chain order
+       the chain order, and the chain order's lengths against the lengths
+       measured
      -
-     - passes on pass-3's clock-tree database; no final netlist yet
-   * - BIST on the final netlist
-     - TAP-started BIST of all 13 macros, and a run with a faulty macro model
-       that BIST must report (the bench's ``test=bist`` run under sign-off
-       ``gatesim``)
+     - passes on pass-10's final database (exit simulations below)
+   * - ``scan_shift_fast``
+     - the same shift with the fast corner's delays
+       (``scripts/scan_shift_fast.tcl``)
+     -
+     - passes on pass-10's final database (exit simulations below)
+   * - ``tap_table``
+     - the TAP tables of the interface chapter against the RTL
+       (``scripts/tap_table.tcl``)
+     -
+     - passes
+   * - ``final_bist``
+     - BIST of all 13 macros started and read through the TAP by the steps of
+       the TAP table, its status read over the TAP and AHB-Lite, and a run with
+       a faulty macro model that BIST must report (``scripts/final_bist.tcl``)
      - L2
-     - passes on the synthesized netlist and on pass-3's clock-tree
-       database
+     - passes on pass-10's final database (exit simulations below)
    * - ``chain_check``
      - eight chains within 1% in length, lockup latches at domain changes, no
        TAP flop or synchronizer first stage on a chain
@@ -177,3 +187,79 @@ Project scripts and flow runs
      - the full sign-off run, every mode at both corners
      - B2, B4, S4
      - not yet: no routed database
+
+Exit simulations
+----------------
+
+Four simulations run on the netlist of the final database after sign-off's
+run (``make testprog`` runs them with the TAP table), each with a make target
+that ends in PASS or FAIL and a target of bad inputs, every one of which must
+fail. The scan shift and BIST runs take their cell functions from the slow
+corner's Liberty and run in Verilator with no delays. The TAP table's steps
+are replayed as they stand, so the figures of the interface chapter are the
+ones simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad inputs
+     - pass-10
+   * - ``scan-shift``
+     - every bit at ``scan_out`` and every flop after each clock, over a shift,
+       one capture clock and a second shift
+     - ``scan-shift-bad``, 8 cases
+     - 12,548 bits a chain (12,562 on chain 7) and 71,361,899 element checks
+       without error, 2 min 10 s
+   * - ``scan-shift-fast``
+     - every bit at ``scan_out`` over one shift with the fast corner's delays,
+       and each chain's length by a single one
+     - ``scan-shift-fast-bad``, 3 cases
+     - 3,118 bits a chain (3,125 on chain 7) without error, 4 min 53 s
+   * - ``final-bist``
+     - two BIST runs through the TAP, ``BIST_STATUS`` over the TAP and
+       AHB-Lite after each, the run length against the TAP table's
+     - ``final-bist-bad``, 6 cases
+     - ``8000`` twice, done 20,551 and 20,548 ``clk_core`` cycles after the
+       start, 1 min 45 s
+   * - ``final-bist-fault``
+     - the same with the model of ``hv`` reading data bit 0 stuck at 0 on its
+       BIST port from its second session
+     -
+     - ``8000``, then ``c400`` (``done``, ``fail`` and bit 10 alone),
+       6 s on the build of ``final-bist``
+
+The fast corner's SDF is written by OpenSTA from the final database with
+``sg13g2_stdcell_fast_1p32V_m40C``, the macros' ``fast_1p32V_m55C``,
+sign-off's fast SPEF and the shift constraints, without derates. Neither
+simulator takes it as it stands. Icarus looks up every entry by name across the
+72,706 instances of the flat block and annotated fewer than 10,000 entries a
+minute, so the file's 183,809 interconnects and 141,320 cells would take hours.
+Verilator reads no SDF, and its build of timed assignments grows beyond the
+machine (2,000 of them took 5 minutes and 10 GB).
+
+``scan-shift-fast`` therefore writes the delays into the netlist. It takes
+the 16,392 cells that carry the shift (the trees from the clock multiplexers,
+the ``scan_en`` buffers, every scan flop, the lockup latch and the cells on the
+scan connections), gives each of their pins its wire delay, adds the arc of
+that pin for a buffer, inverter, multiplexer or clock gate, and gives each
+flop's Q its clock-to-output delay, rise and fall apart, at the minimum of the
+SDF's triples. Icarus runs the shift (4,407 clocks) with the functional logic
+at zero delay, which decides nothing while ``scan_en`` is high. The capture
+clock and second shift of ``scan-shift`` are left out to keep the run near
+five minutes (``+capture=1`` adds them).
+
+Icarus makes no timing checks, so a hold miss shows as a bit that passes a
+flop one clock early. Every scan flop has a negative hold time on SCD (about
+-0.11 ns at the fast corner), which lets data change that long before the
+clock edge. The script adds it to the pin's delay, as a simulator with
+negative timing checks does. Without it chain 4 fails, because the data of
+``u_pred_array.bus_operand[103]`` reaches
+``u_pred_array.g_lane[4].u_lane.operand[3]`` (stages 988 and 989) 0.090 ns
+ahead of its clock. OpenSTA gives that link +0.014 ns of hold slack at the fast
+corner without derates, so shift hold is met with little to spare and the
+result rests on the hold times of the kit's Liberty.
+
+Not checked by the exit simulations: capture timing with delays, timing checks
+of any kind, and delays in the functional logic and the macros.

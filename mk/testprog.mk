@@ -1,4 +1,4 @@
-.PHONY: tap-table tap-table-bad final-bist final-bist-fault final-bist-bad
+.PHONY: tap-table tap-table-bad final-bist final-bist-fault final-bist-bad testprog
 
 # TAP instruction table from the interface chapter, checked against the RTL
 tap-table:
@@ -18,3 +18,7 @@ final-bist-fault: tap-table
 
 final-bist-bad: tap-table
 	tclsh scripts/final_bist_bad.tcl
+
+# test program data and the exit simulations, after sign-off
+testprog:
+	tclsh scripts/run_steps.tcl scan-shift tap-table final-bist final-bist-fault scan-shift-fast
