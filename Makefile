@@ -45,7 +45,7 @@ early:
 CI_STEPS = schedule model-check mutants coverage place xcheck floorplan-check early
 
 # the whole design to GDS, then sign-off and the project's own checks on the final database
-SIGNOFF_STEPS = schedule model-check final sign-off-run scan-shift phys-checks handoff
+SIGNOFF_STEPS = schedule model-check final sign-off-run scan-shift tap-table final-bist final-bist-fault scan-shift-fast phys-checks handoff
 
 signoff:
 	tclsh scripts/run_steps.tcl $(SIGNOFF_STEPS)
