@@ -98,3 +98,31 @@ global route with max RC, which the stage's repair brought to -0.136 ns on
 A hedge at five threads with a placement density of 0.50 in place of 0.55
 reached global routing at the same time and was stopped: placement ended at
 -1.411 ns, the tree at -1.106 ns, and the first route at 8.73 m of wire.
+
+ECO rounds
+----------
+
+The first round found -0.638 ns of setup slack (TNS -4.11 ns) and -0.293 ns
+of hold on the routed database, extracted at max RC, where pass-10's first
+round had read -0.805 ns with nominal RC. It isolated 153 weak drivers whose
+extracted slew exceeded 1.5 ns, and repair reached -0.255 ns on one endpoint
+(a lane's ``product[12]``). Its three further sets of isolation on the paths
+still failing then took that same path to -0.535 ns, because the drivers they
+chose there drive short nets, so the sets are gone from the ECO (31db4da,
+in place before the second round). After routing 310 cells and 673 nets the
+round ended at -0.606 ns (TNS -3.27 ns) and +0.037 ns of hold. The second
+round isolated 14 more drivers and repaired to +0.025 ns before its routing.
+
+The SRAM clock leads did not close. The core tree's registers now arrive about
+0.5 ns earlier than pass-10's (mean 1.70 against 2.19 ns after the tree,
+placement parasitics), while the SRAM branch (root buffer, a repeater every
+400 um, a buffer per strip and per macro) is as slow as before. After the tree
+only 28 trim buffers were needed for a lead of 0.481 to 0.543 ns, and the
+extraction then took 0.2 to 0.35 ns off every lead, as on pass-10. The first
+round removed 24 trims, the strip chains and the ``A_CLK`` pins' own, which
+raised ``A_CLK`` to 0.50 to 0.61 ns; no trim stood in front of any
+``A_BIST_CLK`` clock gate, so those pins stayed at 0.30 to 0.41 ns (flow
+extraction, slow corner), and the second round had nothing left to remove.
+The cause is the branch, not the trimming: it needs a faster trunk (stronger
+repeaters further apart) so that its untrimmed lead exceeds the window by the
+extraction's 0.35 ns, which leaves trims in front of every pin for the ECO.
