@@ -115,8 +115,8 @@ run "cell models" 300 [file join $build cells.log] \
 set sources [concat $cells $own_models $core_model $fault_models $netlist tb/final_bist_tb.sv]
 set objects [file join $build obj]
 set options [list --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module final_bist_tb -DFUNCTIONAL -Mdir $objects]
-set stamp "[exec md5sum {*}$sources]\n$options"
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module final_bist_tb -DFUNCTIONAL +incdir+tb -Mdir $objects]
+set stamp "[exec md5sum {*}$sources tb/rodna_dcd_netlist_ports.svh]\n$options"
 set stamp_file [file join $build build.stamp]
 set kept 0
 if {[file exists $stamp_file] && [file executable [file join $objects Vfinal_bist_tb]]} {

@@ -166,7 +166,7 @@ set objects [file join $build obj]
 run "verilator build" 1800 [file join $build verilator.log] \
   verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-  --top-module scan_shift_tb -DFUNCTIONAL +incdir+$build -Mdir $objects \
+  --top-module scan_shift_tb -DFUNCTIONAL +incdir+tb +incdir+$build -Mdir $objects \
   $cells {*}$own_models {*}$srams $netlist tb/scan_shift_tb.sv
 set log [file join $build scan_shift.log]
 set start [clock seconds]

@@ -337,7 +337,7 @@ if {[catch {exec timeout 300 yosys -q -p "read_liberty -ignore_miss_func $libert
 # timed assignments, so Icarus runs the shift
 set image [file join $build scan_shift_fast.vvp]
 set start [clock seconds]
-if {[catch {exec timeout 600 iverilog -g2012 -DFUNCTIONAL -s scan_shift_fast_tb -I $build -o $image \
+if {[catch {exec timeout 600 iverilog -g2012 -DFUNCTIONAL -s scan_shift_fast_tb -I tb -I $build -o $image \
     $cells {*}$own_models tb/shift_delay.sv {*}$srams $delayed_netlist tb/scan_shift_fast_tb.sv \
     >& [file join $build iverilog.log]}]} {
   fail "icarus build failed, see [file join $build iverilog.log]"
