@@ -7,32 +7,15 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set title "scan shift fast"
+source scripts/final_netlist.tcl
 
-set database [file normalize [setting ODB build/flow/results/ihp-sg13g2/rodna_dcd/base/6_final.odb]]
-set parasitics [file normalize [setting SPEF_FAST build/signoff/rodna_dcd/parasitics/fast_1p32V_m40C.spef]]
+set database [final_database]
+set parasitics [fast_parasitics]
 set build [file normalize [setting SCAN_BUILD build/scan/fast]]
 set threads [setting THREADS 3]
 
-proc fail {message} {
-  puts "scan shift fast: $message"
-  puts "scan shift fast: FAIL"
-  exit 1
-}
-
-foreach tool {openroad yosys iverilog vvp timeout} {
-  if {[auto_execok $tool] eq ""} {
-    fail "$tool is not installed"
-  }
-}
-if {![info exists ::env(PDK_ROOT)]} {
-  fail "PDK_ROOT is not set"
-}
+need_tools {openroad yosys iverilog vvp timeout}
 file delete -force $build
 file mkdir $build
 
@@ -313,25 +296,10 @@ foreach port $ports {
 puts $handle "  end\nendtask"
 close $handle
 
-# cell models: functions from the Liberty, own models for the clock gate the Liberty gives as a state table
-set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty $library/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set srams {}
-foreach size {256x64 256x48 256x32} {
-  lappend srams $library/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v
-}
-lappend srams $library/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-foreach file [concat $liberty $srams] {
-  if {![file readable $file]} {
-    fail "missing kit file $file"
-  }
-}
-set own_models [lsort [glob -nocomplain tb/sg13g2_*.sv]]
-set own_cells [lmap file $own_models {file rootname [file tail $file]}]
+set srams [sram_models]
+need_kit_files [concat [slow_liberty] $srams]
 set cells [file join $build sg13g2_cells.v]
-if {[catch {exec timeout 300 yosys -q -p "read_liberty -ignore_miss_func $liberty; delete $own_cells; opt_clean; write_verilog -noattr $cells" >& [file join $build cells.log]}]} {
-  fail "no cell models, see [file join $build cells.log]"
-}
+set own_models [cell_models $cells]
 
 # Verilator's build grows far past the time and memory at hand with this many
 # timed assignments, so Icarus runs the shift
@@ -347,9 +315,7 @@ set log [file join $build scan_shift_fast.log]
 set start [clock seconds]
 set status [catch {exec timeout 1200 vvp -n $image +seed=[setting SEED 1] >& $log}]
 puts "scan shift fast: simulation, [expr {[clock seconds] - $start}] s"
-set handle [open $log]
-set text [read $handle]
-close $handle
+set text [read_file $log]
 foreach line [lrange [regexp -all -inline -line {^ERROR .*$} $text] 0 19] {
   puts "  $line"
 }

@@ -6,24 +6,14 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set title "scan shift fast bad inputs"
+source scripts/final_netlist.tcl
 
-set database [file normalize [setting ODB build/flow/results/ihp-sg13g2/rodna_dcd/base/6_final.odb]]
-set parasitics [file normalize [setting SPEF_FAST build/signoff/rodna_dcd/parasitics/fast_1p32V_m40C.spef]]
+set database [final_database]
+set parasitics [fast_parasitics]
 set build [file normalize build/scan/fast_bad]
 file delete -force $build
 file mkdir $build
-
-proc fail {message} {
-  puts "scan shift fast bad inputs: $message"
-  puts "scan shift fast bad inputs: FAIL"
-  exit 1
-}
 
 # the good SDF, netlist and chain order
 set source [file join $build source]
@@ -37,17 +27,13 @@ if {[catch {exec env ODB=$database OUT=$order openroad -exit -no_init -no_splash
     scripts/chain_order.tcl >& [file join $build order.log]}]} {
   fail "no chain order from the good database, see [file join $build order.log]"
 }
-set handle [open $order]
-set late [lindex [regexp -all -inline -line {^3 \d+ 600 0 \S+ sg13g2_sdfrbpq_\d \S+$} [read $handle]] 0]
-close $handle
+set late [lindex [regexp -all -inline -line {^3 \d+ 600 0 \S+ sg13g2_sdfrbpq_\d \S+$} [read_file $order]] 0]
 if {$late eq ""} {
   fail "no flop at stage 600 of chain 3"
 }
 set late [string map {\\ {}} [lindex $late 4]]
 
-set handle [open [file join $source fast.sdf]]
-set good [read $handle]
-close $handle
+set good [read_file [file join $source fast.sdf]]
 
 # the clock of the flop at stage 600 of chain 3 arrives 1.5 ns late, so the bit
 # before it races through

@@ -6,12 +6,8 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set title "tap table"
+source scripts/final_netlist.tcl
 
 set document [setting DOC doc/interface.rst]
 set rtl [setting RTL rtl]
@@ -21,26 +17,10 @@ file delete -force $out
 
 set failures 0
 
-proc fail {message} {
-  puts "tap table: $message"
-  puts "tap table: FAIL"
-  exit 1
-}
-
 # a mismatch is counted, so that one run lists every drift
 proc mismatch {message} {
   puts "tap table: $message"
   incr ::failures
-}
-
-proc read_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
 }
 
 # rows of the list-table with this caption, each a list of cells
