@@ -49,8 +49,13 @@ route: grt
 	$(ORFS) route
 	$(STAMPS) record $(WORK)
 
+# the ECO's third round starts from the fill stage's database, kept aside once
 final: route
 	$(STAMPS) check $(WORK)
+	test -e $(RESULTS)/5_route_eco_3.done || { \
+	  { test -e $(RESULTS)/5_route_pre_eco.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; } && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_final_round.tcl RUN_LOG_NAME_STEM=5_route_eco_3 && \
+	  test -e $(RESULTS)/5_route_eco_3.done; }
 	$(ORFS) finish
 	$(STAMPS) record $(WORK)
 
