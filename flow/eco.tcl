@@ -102,6 +102,24 @@ proc trims {pattern} {
 # gives the driver a new short net. Drivers are chosen by slew alone: chosen
 # from the paths still failing after repair, pass-11's first round took the
 # same lane product path from -0.255 to -0.535 ns in three sets.
+proc isolate_driver {pin stem} {
+  # by object: names with escaped brackets are not found by name in the database
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getInst] isDoNotTouch]} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${stem}_buffer -net_name ${stem}_net
+  return 1
+}
+
 proc isolate_weak_drivers {slew_limit} {
   set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
   set round 1
@@ -122,19 +140,7 @@ proc isolate_weak_drivers {slew_limit} {
   }
   set added 0
   dict for {name pin} $drivers {
-    # by object: names with escaped brackets are not found by name in the database
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getInst] isDoNotTouch]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    set stem eco_${round}_isolate_$added
-    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${stem}_buffer -net_name ${stem}_net
-    incr added
+    incr added [isolate_driver $pin eco_${round}_isolate_$added]
   }
   puts "eco: set $round, $added weak drivers with slew over $slew_limit ns isolated behind sg13g2_buf_8"
   return $added
@@ -250,6 +256,38 @@ global_route -start_incremental
 isolate_weak_drivers 1.5
 source [file join $::env(RODNA_ROOT) flow repair_design.tcl]
 repair_design_helper
+
+# A macro input near its slew limit gets a stronger driver: a buffer is sized
+# up, and a gate gets a strong buffer beside it. Pass-12 left five macro data
+# pins at up to 0.661 ns against 0.595 ns, behind sg13g2_buf_4 and o21ai_1
+# drivers that repair_design passed.
+set sized 0
+set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin slew_max] < 0.55} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+}
+dict for {name driver} $drivers {
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[dict exists $next_size $master]} {
+    replace_cell $cell [dict get $next_size $master]
+  } else {
+    set index 0
+    while {[$block findInst eco_macro_input_${index}_buffer] ne "NULL"} {
+      incr index
+    }
+    isolate_driver $driver eco_macro_input_$index
+  }
+  incr sized
+}
+puts "eco: $sized drivers of macro inputs made stronger"
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
