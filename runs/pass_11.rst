@@ -126,3 +126,64 @@ extraction, slow corner), and the second round had nothing left to remove.
 The cause is the branch, not the trimming: it needs a faster trunk (stronger
 repeaters further apart) so that its untrimmed lead exceeds the window by the
 extraction's 0.35 ns, which leaves trims in front of every pin for the ECO.
+
+Sign-off of pass-11
+-------------------
+
+The flow ended at 06:08 after 1 h 45 min. The ``make signoff`` steps after it
+did not run sign-off: a stopped process of the first full run had left files
+in ``build/signoff/rodna_dcd``, and ``signoff run`` refuses such a folder. The
+folder was emptied and ``signoff run signoff/rodna_dcd.toml --record --out
+build/signoff/rodna_dcd`` run by hand on the same build (18 min), then
+``make phys-checks``. Verdict: SIGNOFF FAIL, with slack and electrical open on
+their pending rows and clocks failing only because its pending row had
+nothing left under it.
+
+.. list-table:: Worst slack in ns, sign-off's extraction with 5% OCV
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - -0.166 (2 endpoints, -0.238 in all)
+     - +1.818
+     - +2.427
+     - +0.094
+     - +0.075
+     - +0.050
+   * - shift and capture
+     - +2.749
+     - +3.040
+     - +3.202
+     - +0.094
+     - +0.064
+     - +0.035
+   * - mbist
+     - +0.093
+     - +1.818
+     - +2.427
+     - +0.094
+     - +0.075
+     - +0.050
+
+The two misses end on ``os_0`` and ``os_1`` ``A_MEN`` from
+``u_pred_array.s_written[0]``. ``clock_share`` gives 0.730 ns of each path to
+the clock, nearly all of it the SRAM clock lead that the design takes on
+purpose. The flow's own timing after its second ECO round read -0.166 ns and
+-0.238 ns too, and ``correlate`` found the 100 worst endpoints equal to 1 ps.
+
+Clock slew passes (138 ps worst against 150), capacitance passes, and every
+port that switches has a buffer. Slew misses its limit on five SRAM data pins
+at the slow corner (``wc_y1_b`` and ``wc_y1_f`` ``A_DIN[29]`` 0.661 ns against
+0.595 ns). DRC (main deck) 0 markers, LVS 12 of 12, IR drop 1.174%, hold
+buffers 2.12% of cell area (1,782 cells), BIST power drop 1.408%.
+
+The core tree's registers span 2.453 to 3.483 ns at the slow corner with
+sign-off's extraction (mean 2.680 ns, spread 1.030 ns), against 2.904 to 3.647
+ns on pass-10: insertion fell by about 0.5 ns, but the spread grew. The SRAM
+``A_BIST_CLK`` leads stay at 0.304 to 0.435 ns on 11 of 13 macros.
