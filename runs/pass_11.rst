@@ -187,3 +187,48 @@ The core tree's registers span 2.453 to 3.483 ns at the slow corner with
 sign-off's extraction (mean 2.680 ns, spread 1.030 ns), against 2.904 to 3.647
 ns on pass-10: insertion fell by about 0.5 ns, but the spread grew. The SRAM
 ``A_BIST_CLK`` leads stay at 0.304 to 0.435 ns on 11 of 13 macros.
+
+Pass-12: the third ECO round
+----------------------------
+
+Pass-11's build, brought to adfe970, which adds a third ECO round on the
+routed and filled database (``flow/eco_final_round.tcl``), then ``make
+signoff`` on it. The round started from -0.166 ns (TNS -0.238 ns), repaired to
++0.036 ns before routing, changed 5 cells and 11 nets, and read +0.032 ns after
+routing. Sign-off agreed:
+
+.. list-table:: Worst slack in ns, sign-off's extraction with 5% OCV
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.032
+     - +1.821
+     - +2.427
+     - +0.094
+     - +0.075
+     - +0.050
+   * - shift and capture
+     - +2.749
+     - +3.040
+     - +3.202
+     - +0.094
+     - +0.064
+     - +0.035
+   * - mbist
+     - +0.093
+     - +1.821
+     - +2.427
+     - +0.094
+     - +0.075
+     - +0.050
+
+Its verdict read SIGNOFF FAIL only because ``signoff/pending`` still held the
+rows for slack and clocks, under which nothing failed, and electrical stayed
+open on the same five SRAM data pins. DRC 0 markers, LVS 12 of 12.
