@@ -317,42 +317,29 @@ the sequence that the test program uses is the one that has been simulated.
 Not signed off
 --------------
 
-The block is not signed off. The misses below stand in the sign-off pending
-list with the figures of run pass-10, and the chip must allow for them until a
-later run clears them.
+Sign-off passes on run pass-13, the database of the hand-off views. Pass-13
+continues pass-11's clean-checkout build through two later ECO rounds, so the
+release, which needs one ``make signoff`` from a clean checkout, is not yet
+made. The items below are open, and the chip must allow for them until a later
+run clears them.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - miss on pass-10
+   * - item
+     - state on pass-13
      - meaning for the chip
-   * - setup at the slow corner
-     - -0.773 ns on 85 endpoints in func (-20.11 ns in all) and on 61 in
-       mbist, worst from ``u_window_cache.half_delay[1]`` to
-       ``u_pred_array.broadcast[35]``
-     - 137 MHz on ``clk_core`` is met at the typical (+1.566 ns) and fast
-       (+2.262 ns) corners only
-   * - clock slew
-     - 344 ps against 150 ps at the typical corner on 6 of 10,371 clock pins
-       (``u_passthru.data_out[12]``)
-     - none at the ports, since hold and setup of those pass-through registers
-       are met
-   * - electrical
-     - slew over the Liberty limit on 133 pins at the slow corner (worst
-       3.855 ns against 2.507 ns) and on 7 SRAM data pins at the typical
-       corner (0.509 ns against 0.476 ns), and capacitance over the limit on
-       73 pins (439.8 fF against 300 fF)
-     - none at the ports. Delays on those pins come from beyond the Liberty
-       tables
-   * - scan input buffers
-     - ``scan_in[0]``, ``[4]``, ``[5]`` and ``[6]`` reach logic without a port
-       buffer
-     - the tester's driver sees the internal net and pins of those inputs
-   * - SRAM clock leads
-     - 6 of 26 ``A_BIST_CLK`` pins are reached 0.381 to 0.446 ns ahead of the
-       registers, against 0.45 to 0.6 ns
-     - none at the ports, since hold at those macros is met
+   * - SRAM clock leads (the project's own clock-tree check)
+     - ``A_CLK`` pins are reached 0.45 to 0.6 ns ahead of the registers, but
+       11 of 13 ``A_BIST_CLK`` pins only 0.30 to 0.44 ns ahead at the slow
+       corner
+     - none at the ports. Setup and hold at the macros, BIST paths included,
+       pass sign-off
+   * - scan shift with fast-corner delays (simulation)
+     - fails on chains 1 and 3, while sign-off's static timing finds shift
+       hold met on every path
+     - the test program should shift at the test clock's rate and check each
+       chain's length first, as the chain order file gives it
    * - physical checks not run
      - the kit's extra DRC rules, and its density rules (no metal fill yet)
      - the chip's fill and density checks must cover the block

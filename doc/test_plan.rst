@@ -391,3 +391,15 @@ result rests on the hold times of the kit's Liberty.
 
 Not checked by the exit simulations: capture timing with delays, timing checks
 of any kind, and delays in the functional logic and the macros.
+
+Listed miss: on pass-12's final database ``scan-shift-fast`` fails on chains 1
+and 3 (392 and 138 bit errors; the chains measure 1,289 and 1,286 flops against
+1,290), so at some links the data passes a flop one clock early, while
+sign-off's static timing in the shift mode at the fast corner finds hold met on
+every path (+0.035 ns worst, on a ``de_out`` port). Pass-11 and pass-12 have a
+new core tree (a buffer every 200 um down the trunks, and a buffer of their own
+for registers far from a trunk buffer), whose spread at the slow corner grew to
+1.03 ns. The failing links were not located, so it is not known whether the
+simulation's simplifications (minimum of the triples, no timing checks, the
+lockup latch's gate at its wire delay) or a hold race that the timing model
+misses cause it. Pass-10's database passed the same run.

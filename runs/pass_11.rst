@@ -232,3 +232,115 @@ routing. Sign-off agreed:
 Its verdict read SIGNOFF FAIL only because ``signoff/pending`` still held the
 rows for slack and clocks, under which nothing failed, and electrical stayed
 open on the same five SRAM data pins. DRC 0 markers, LVS 12 of 12.
+
+Pass-13: stronger drivers of the macro inputs, SIGNOFF PASS
+-----------------------------------------------------------
+
+Pass-12's five slew misses sat on SRAM data pins of the ``wc_y1`` pair
+(``A_DIN[29]`` at 0.661 ns against 0.595 ns, behind an ``sg13g2_buf_4``
+250 um south of the channel) and of ``cq_3`` (behind ``o21ai_1`` gates).
+repair_design had passed them, so 86de422 adds a step to the ECO: every driver
+of a macro input whose slew exceeds 0.55 ns at the slow corner is sized up if
+it is a buffer, or gets an ``sg13g2_buf_8`` beside it if it is a gate. Run on
+pass-12's routed database as a fourth round (the round script started from
+pass-12's ``5_route.odb``, and the final stage's steps were run directly, since
+make's dates on the copied build would have restarted synthesis), it made 19
+drivers stronger, and the flow read +0.032 ns of setup and +0.050 ns of hold
+after routing.
+
+``signoff run --only parasitics,electrical`` first showed every electrical
+item passing. The electrical row then left ``signoff/pending``, and the whole
+``signoff run signoff/rodna_dcd.toml --record`` (25 min) printed::
+
+  PASS  electrical   37 of 37 items passed, 583 s
+  PASS  slack        72 of 72 items passed, 589 s
+  PASS  clocks       38 of 38 items passed, 942 s
+  PASS  lvs          12 of 12 items passed, 1393 s
+  PASS  drc          3 of 3 items passed, 1492 s
+  SIGNOFF PASS rodna_dcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack in ns on pass-13, sign-off's extraction with 5% OCV
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.032
+     - +1.821
+     - +2.427
+     - +0.109
+     - +0.086
+     - +0.050
+   * - shift and capture
+     - +2.749
+     - +3.040
+     - +3.202
+     - +0.109
+     - +0.064
+     - +0.035
+   * - mbist
+     - +0.093
+     - +1.821
+     - +2.427
+     - +0.109
+     - +0.086
+     - +0.050
+
+Shift hold across the lockup latch at the fast corner: +0.418 ns into the
+latch from the last core flop of chain 7 (pass-11's sign-off tables), and the
+latch's output to the first fabric flop is a half-cycle path.
+
+.. list-table:: Before and after, by failure class
+   :header-rows: 1
+
+   * - class
+     - pass-10
+     - pass-11
+     - pass-13
+   * - setup, slow corner
+     - -0.773 ns, 85 endpoints
+     - -0.166 ns, 2 endpoints
+     - +0.032 ns
+   * - flow against sign-off, worst endpoint
+     - -0.212 against -0.773 ns
+     - -0.166 against -0.166 ns
+     - +0.032 against +0.032 ns
+   * - slew and capacitance misses
+     - 133 and 73 pins, 7 SRAM pins at typical
+     - 5 SRAM data pins at slow
+     - none
+   * - clock slew, typical
+     - 344 ps on 6 pins
+     - 138 ps
+     - 138 ps
+   * - scan inputs without a port buffer
+     - 4
+     - 0
+     - 0
+   * - SRAM ``A_BIST_CLK`` leads outside 0.45 to 0.6 ns
+     - 6 (0.381 to 0.446 ns)
+     - 11 (0.304 to 0.435 ns)
+     - 11 (see below)
+   * - hold, worst
+     - +0.043 ns
+     - +0.035 ns
+     - +0.035 ns
+   * - hold buffers
+     - 2.27%
+     - 2.12%
+     - 2.12% (pass-12)
+
+The SRAM clock leads have had three attempts, each recorded: pass-10's per-pin
+trims in the ECO, pass-11's side raise to the latest pin, and pass-12's and
+pass-13's further rounds, which found no trim left in front of the gates. The
+fast-corner scan shift simulation fails on chains 1 and 3 of pass-12 and
+pass-13, as the test plan records. The kit's extra DRC rules were not run.
+
+.. image:: pass_13_layout.png
+
+.. image:: pass_11_congestion.png

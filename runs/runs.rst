@@ -146,6 +146,36 @@ Runs
      - 0 (deck and router)
      - 77,782
      - 1.359
+   * - pass-11
+     - 0bc7064, ECO from 90b6925 and 31db4da
+     - GDS, ``make signoff`` (sign-off run by hand on the same build)
+     - -0.166 (extracted, sign-off)
+     - -0.238 (sign-off)
+     - +0.094 (slow), +0.035 (fast)
+     - 0
+     - 0 (deck and router)
+     - 78,899
+     - 1.370
+   * - pass-12
+     - pass-11's build with adfe970 (third ECO round)
+     - GDS, ``make signoff``
+     - +0.032 (extracted, sign-off)
+     - 0
+     - +0.094 (slow), +0.035 (fast)
+     - 0
+     - 0 (deck and router)
+     - 78,899
+     - 1.370
+   * - pass-13
+     - pass-12's database with 86de422 (stronger drivers of macro inputs)
+     - GDS, ``signoff run`` (SIGNOFF PASS)
+     - +0.032 (extracted, sign-off)
+     - 0
+     - +0.109 (slow), +0.035 (fast)
+     - 0
+     - 0 (deck and router)
+     - 78,918
+     - 1.370
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -153,4 +183,6 @@ parasitics; from pass-1 on they are the flow's figures after the clock tree,
 with built trees; where a row says sign-off, they are sign-off's extracted
 figures with 5% OCV and hold is given at the slow and fast corners. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
-recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``.
+recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
+``pass_11.rst`` (pass-12 and pass-13 are recorded there too), and
+``correlation.rst``.
