@@ -330,9 +330,9 @@ run clears them.
      - state on pass-13
      - meaning for the chip
    * - SRAM clock leads (the project's own clock-tree check)
-     - ``A_CLK`` pins are reached 0.45 to 0.6 ns ahead of the registers, but
-       11 of 13 ``A_BIST_CLK`` pins only 0.30 to 0.44 ns ahead at the slow
-       corner
+     - 11 ``A_BIST_CLK`` pins are reached only 0.304 to 0.412 ns ahead of
+       the registers at the slow corner, and the ``A_CLK`` pins of ``wc_y0_b``
+       and ``wc_y0_f`` 0.620 and 0.615 ns ahead, against 0.45 to 0.6 ns
      - none at the ports. Setup and hold at the macros, BIST paths included,
        pass sign-off
    * - scan shift with fast-corner delays (simulation)

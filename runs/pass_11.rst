@@ -325,7 +325,8 @@ latch's output to the first fabric flop is a half-cycle path.
    * - SRAM ``A_BIST_CLK`` leads outside 0.45 to 0.6 ns
      - 6 (0.381 to 0.446 ns)
      - 11 (0.304 to 0.435 ns)
-     - 11 (see below)
+     - 13 (11 ``A_BIST_CLK`` at 0.304 to 0.412 ns, two ``A_CLK`` at 0.615
+       and 0.620 ns)
    * - hold, worst
      - +0.043 ns
      - +0.035 ns

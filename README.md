@@ -39,8 +39,8 @@ the third round of adfe970; pass-11 is `make signoff` from a fresh clone of
 | hold | no negative slack | +0.109 ns (slow), +0.064 ns (typical), +0.035 ns (fast) at worst over the modes | `signoff` slack, pass-13 |
 | test modes | 25 MHz test clock | setup +2.749 ns (slow) in shift and capture | `signoff` slack, pass-12 |
 | flow against sign-off | within 20 ps on the 100 worst endpoints | 0.000 ns (pass-10 and pass-11) | `correlate`, `runs/correlation.rst` |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | `A_CLK` pins inside; 11 of 13 `A_BIST_CLK` pins 0.30 to 0.44 ns (miss) | `clock_tree.tcl` |
-| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | at most 8; clock slew 138 ps; core tree 2.453 to 3.483 ns at the slow corner (spread 1.030 ns, pass-11); port skew passes for every clock | `clock_tree.tcl`, `signoff` clocks |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 13 of 26 pins outside: 11 `A_BIST_CLK` pins at 0.304 to 0.412 ns, and the `A_CLK` pins of `wc_y0_b` and `wc_y0_f` at 0.620 and 0.615 ns (miss) | `clock_tree.tcl` |
+| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | at most 8; clock slew 138 ps; core tree 2.453 to 3.483 ns at the slow corner (spread 1.030 ns), fabric tree 1.418 to 1.929 ns; port skew passes for every clock | `clock_tree.tcl`, `signoff` clocks |
 | hold buffers | under 10% of cell area | 2.12% (1,782 delay cells), pass-12 | `hold_area.tcl` |
 | scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error through the final netlist; the fast-corner shift simulation fails on chains 1 and 3 (miss, below) | `make scan-shift`, `make scan-shift-fast` |
 | memory BIST | all 13 macros, status over TAP and AHB-Lite | status 0x8000 after 20,548 `clk_core` cycles on the final netlist; a faulty `hv` model reads 0xC400 | `make final-bist`, `make final-bist-fault` |
@@ -76,8 +76,9 @@ Closed:
 - the hand-off views and their checks (`make handoff`)
 
 Open (each stands in `signoff/pending` or below):
-- the SRAM `A_BIST_CLK` leads (project's own clock-tree check): 11 of 13
-  pins are 0.30 to 0.44 ns ahead at the slow corner. The core tree now arrives
+- the SRAM clock leads (project's own clock-tree check): 11 `A_BIST_CLK`
+  pins are 0.304 to 0.412 ns ahead at the slow corner, and two `A_CLK` pins
+  0.615 and 0.620 ns. The core tree now arrives
   about 0.5 ns earlier than on pass-10, and the SRAM branch's repeaters leave
   no trim in front of the clock gates for the ECO to remove. The fix is a
   faster branch (stronger repeaters further apart, or the gates fed from the
