@@ -340,6 +340,11 @@ run clears them.
        hold met on every path
      - the test program should shift at the test clock's rate and check each
        chain's length first, as the chain order file gives it
+   * - timing model against the block's STA (``handoff-agree``)
+     - at the slow corner the ``trst_n`` setup to ``tck`` differs by 6.2 ps,
+       over the 5 ps tolerance; every other figure, and the fast corner, agree
+     - the TAP reset's release has 47 ns of recovery slack, so 6.2 ps of
+       model error there does not matter at the chip
    * - physical checks not run
      - the kit's extra DRC rules, and its density rules (no metal fill yet)
      - the chip's fill and density checks must cover the block

@@ -57,7 +57,7 @@ the third round of adfe970; pass-11 is `make signoff` from a fresh clone of
 | testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); 26 of 30 and 18 of 20 | `signoff` |
 | netlists | bench on synthesized and final netlists | pass | `signoff` gatesim |
 | equivalence, RTL match | proved | equiv and rtl pass | `signoff` |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | HANDOFF_ROW | `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-13; load and netlist checks pass, the agreement check fails on one of 2,488 figures at the slow corner (`trst_n` setup to `tck`, 6.2 ps against the 5 ps tolerance; miss); fast corner passes |  `make handoff` |
 
 ## Closed and open
 
@@ -73,7 +73,7 @@ Closed:
 - sign-off on pass-13: setup at the slow corner (pass-10: -0.773 ns on 85 endpoints), slew and capacitance (133 and 73 pins), clock slew (344 ps, now 138 ps), the scan input port buffers, and hold, DRC, LVS, antennas, the grid and IR drop kept
 - the test program data (chain order, TAP instruction table) and the
   final-netlist scan shift and BIST simulations
-- the hand-off views and their checks (`make handoff`)
+- the hand-off views (`make handoff`), with their load and netlist checks
 
 Open (each stands in `signoff/pending` or below):
 - the SRAM clock leads (project's own clock-tree check): 11 `A_BIST_CLK`
@@ -83,6 +83,11 @@ Open (each stands in `signoff/pending` or below):
   no trim in front of the clock gates for the ECO to remove. The fix is a
   faster branch (stronger repeaters further apart, or the gates fed from the
   strip buffer), which needs a run from the tree on
+- the timing model's agreement with the block's own STA (`handoff-agree`)
+  fails on pass-13 at the slow corner on one figure, `trst_n` setup to `tck`,
+  which differs by 6.2 ps against the 5 ps tolerance; every other input, hold
+  and clock-to-output figure is inside it (largest 1.3 ps hold, 13.5 ps
+  clock-to-output against its own tolerance)
 - the scan shift simulation with fast-corner delays (`make scan-shift-fast`)
   fails on chains 1 and 3 of pass-12 and pass-13 (a bit passes a flop one clock
   early), while sign-off's static timing finds shift hold met on every path
