@@ -345,3 +345,12 @@ pass-13, as the test plan records. The kit's extra DRC rules were not run.
 .. image:: pass_13_layout.png
 
 .. image:: pass_11_congestion.png
+
+After sign-off, on pass-13's database: ``make scan-shift``, ``tap-table``,
+``final-bist`` and ``final-bist-fault`` pass (BIST status 0x8000 after 20,548
+``clk_core`` cycles, 0xC400 with a faulty ``hv``); ``make scan-shift-fast``
+fails on chains 1 and 3; ``make phys-checks`` passes hold-area, floorplan
+figures, IR drop at BIST power, correlate and clock-share and fails
+clock-tree; ``make handoff`` builds every view, and its load and netlist checks
+pass, while ``handoff-agree`` fails on one slow-corner figure (``trst_n``
+setup to ``tck``, 6.2 ps against 5 ps).
