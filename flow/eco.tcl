@@ -180,8 +180,8 @@ extract
 report_slack before
 # The SRAM clock branch was trimmed to its lead with placement parasitics,
 # and extraction takes 0.2 to 0.4 ns off the leads. Trim buffers (0.11 ns
-# each at the slow corner) come off a side's chain by the side's mean
-# shortfall, then single pins are trimmed to the aim.
+# each at the slow corner) come off a branch by its latest pin's shortfall,
+# then single pins are trimmed to the aim.
 set aim $::env(SRAM_CLOCK_LEAD)
 set step 0.11
 set leads [measure_leads]
@@ -193,26 +193,24 @@ dict for {macro pins} $leads {
 set removed 0
 set added 0
 dict for {side macros} $sides {
-  set values {}
-  foreach macro $macros {
-    lappend values {*}[dict values [dict get $leads $macro]]
-  }
-  # The side rises until its latest pin is inside the window; earlier pins
-  # then get their own delay, since a pin can always be delayed but rises
-  # only by removing trims in front of it (pass-10's A_BIST_CLK pins had none).
-  set shortfall [expr {$aim - 0.05 - [tcl::mathfunc::min {*}$values]}]
-  set chain [trims sram_clock_${side}_trim_*_buffer]
-  set count [expr {min([llength $chain], max(0, int(ceil($shortfall / $step))))}]
-  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-    remove_buffer $inst
-  }
-  incr removed $count
-  foreach macro $macros {
-    foreach pin {clock gate} {
+  foreach pin {clock gate} {
+    # A branch (a side's strip buffer for its A_CLK pins, or for its gates)
+    # rises until its latest pin is inside the window; earlier pins then get
+    # their own delay, since a pin can always be delayed but rises only by
+    # removing delay in front of it (pass-10's A_BIST_CLK pins had none).
+    set values [lmap macro $macros {dict get $leads $macro $pin}]
+    set shortfall [expr {$aim - 0.05 - [tcl::mathfunc::min {*}$values]}]
+    set chain [trims [expr {$pin eq "clock" ? "sram_clock_${side}_trim_*_buffer" : "sram_clock_${side}_gate_trim_*_buffer"}]]
+    set count [expr {min([llength $chain], max(0, int(ceil($shortfall / $step))))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      remove_buffer $inst
+    }
+    incr removed $count
+    foreach macro $macros {
       set lead [expr {[dict get $leads $macro $pin] + $count * $step}]
       set name sram_clock_${macro}_u_macro_${pin}
       if {$lead > $aim + 0.05} {
-        set iterm [[$block findInst $macro.u_macro] findITerm [expr {$pin eq "clock" ? "A_CLK" : "A_BIST_CLK"}]]
+        set iterm [[$block findInst $macro.u_macro] findITerm A_CLK]
         if {$pin eq "gate"} {
           set iterm [[$block findInst $macro\_collar.u_macro_clock_gate.u_cell] findITerm CLK]
         }
@@ -221,7 +219,8 @@ dict for {side macros} $sides {
           incr added
         }
       } elseif {$lead < $aim - 0.05} {
-        set chain [trims ${name}_trim_*_buffer]
+        # the flow's trims and an earlier round's own delay cells alike
+        set chain [trims ${name}_*_buffer]
         set count_pin [expr {min([llength $chain], round(($aim - $lead) / $step))}]
         foreach inst [lrange $chain 0 [expr {$count_pin - 1}]] {
           remove_buffer $inst

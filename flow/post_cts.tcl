@@ -163,8 +163,14 @@ if {![string match u_core_clock_mux?u_cell [$root_driver getName]]} {
 }
 
 # early branch: a root buffer beside the multiplexer, a trunk with a repeater
-# every 400 um to each side's strip of macros, and a buffer beside each
-# macro's clock pins
+# every 400 um to each side's strip of macros, and there two strip buffers:
+# one for the A_CLK pins, each behind a buffer of its own, and one for the
+# macros' clock gates, whose A_BIST_CLK output comes a gate later. On pass-13,
+# with every trim buffer taken off, the A_CLK leads were 0.47 to 0.62 ns and
+# the A_BIST_CLK leads 0.30 to 0.41 ns, behind the same per-macro buffer
+# (0.3 ns at the slow corner, from the strip's slew) and then the gate
+# (0.2 ns): a branch that can only be delayed had no way up. Fed from the
+# strip, the gates lead the A_CLK pins, and trims set both.
 set sram_root_net [clock_net sram_clock_root]
 set root_location [$root_driver getLocation]
 add_buffer sg13g2_buf_16 sram_clock_root_buffer $root_location $root_net $sram_root_net
@@ -205,15 +211,16 @@ dict for {side names} $sides {
     }
   }
   set side_net [clock_net sram_clock_$side]
-  set side_buffer($side) [add_buffer sg13g2_buf_16 sram_clock_${side}_buffer [list $center_x $center_y] $input $side_net]
+  set side_buffer($side,clock) [add_buffer sg13g2_buf_16 sram_clock_${side}_buffer [list $center_x $center_y] $input $side_net]
+  set gate_net [clock_net sram_clock_${side}_gate]
+  set side_buffer($side,gate) [add_buffer sg13g2_buf_16 sram_clock_${side}_gate_buffer [list $center_x $center_y] $input $gate_net]
   foreach name $names {
     set pins [dict get $::sram_macros $name]
     set leaf_net [clock_net sram_clock_[string map {. _ / _} $name]]
     add_buffer sg13g2_buf_4 sram_clock_[string map {. _ / _} $name]_buffer \
       [pin_location [dict get $pins clock]] $side_net $leaf_net
-    foreach pin {clock gate} {
-      [dict get $pins $pin] connect $leaf_net
-    }
+    [dict get $pins clock] connect $leaf_net
+    [dict get $pins gate] connect $gate_net
   }
 }
 global_connect
@@ -261,17 +268,22 @@ proc short_name {name} {
   return [lindex [split $name ./] 0]
 }
 
+# A side's branch is one of its strip buffers, for the A_CLK pins (clock,
+# trims sram_clock_<side>_trim_*) or for the gates (gate,
+# sram_clock_<side>_gate_trim_*).
 for {set round 0} {$round < 5} {incr round} {
   measure_leads $round
   set changed 0
   dict for {side names} $sides {
-    set least [tcl::mathfunc::min {*}[lmap name $names {
-      expr {min($::sram_lead([short_name $name],clock), $::sram_lead([short_name $name],gate))}}]]
-    if {$least > $aim + 0.05} {
-      set count [expr {max(1, round(($least - $aim) / $step))}]
-      delay_pin [$side_buffer($side) findITerm A] sram_clock_${side}_trim_$round $count
-      incr changed
-      incr added $count
+    foreach pin {clock gate} {
+      set least [tcl::mathfunc::min {*}[lmap name $names {set ::sram_lead([short_name $name],$pin)}]]
+      if {$least > $aim + 0.05} {
+        set count [expr {max(1, round(($least - $aim) / $step))}]
+        set stem [expr {$pin eq "clock" ? "sram_clock_${side}_trim_$round" : "sram_clock_${side}_gate_trim_$round"}]
+        delay_pin [$side_buffer($side,$pin) findITerm A] $stem $count
+        incr changed
+        incr added $count
+      }
     }
   }
   if {!$changed} break

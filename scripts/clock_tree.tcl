@@ -97,6 +97,10 @@ if {$spef ne ""} {
   }
   set parasitics [file tail $spef]
 } else {
+  # the estimate covers clock nets only where the clock is already propagated:
+  # estimated before it, pass-13's tree read 1.696 ns of mean insertion in
+  # place of 2.745, every SRAM alike, since no clock wire had any load
+  set_propagated_clock [all_clocks]
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated at placement"
