@@ -473,11 +473,10 @@ port budgets are the chip's and are not in the model.
 search, whatever the derate (tried with global, library-cell and instance
 derates of up to 1.5), so its model is nominal. ``scripts/handoff_patch.tcl``
 carries the SDC's 5% derates into it from the block's own STA at the ports
-(``scripts/handoff_ports.tcl``, the same session setup with the derates):
-each setup and hold table gains the derated value of the worst path less that
-path's value without derates (``D`` and ``L`` divided by their factors), each
-clock-to-output table the latest derated arrival less that arrival without
-derates, and the clock insertion delays are multiplied by the late (max) and
+(``scripts/handoff_ports.tcl``, the same session setup, measured with the
+derates and again without them): each setup and hold table gains the worst
+derated value less the worst value without derates, each clock-to-output table
+the latest derated arrival less the latest arrival without derates, and the clock insertion delays are multiplied by the late (max) and
 early (min) factors. A derate changes no slew, so the transition tables stay.
 Without this, the slow model is up to 0.27 ns optimistic in setup, hold and
 clock-to-output (``make handoff-bad``, below). The model holds the block's
@@ -543,11 +542,18 @@ views, since it times the block's own database.
    * 5 ps plus the port's load times the resistance of its net for an
      output's clock-to-output.
 
-   The figure is derived as follows. For an input, the model keeps the
-   worst path without derates and gains the derate of the worst path with
-   them; the two differ only where derating reorders a port's paths, and then
-   by 5% of the difference of the two paths' ``D + L`` at most. 5 ps allows
-   that difference to be 100 ps; on pass-10 the largest is 2.7 ps. For an
+   The figure is derived as follows. For an input, the model's table gives
+   the worst value without derates where the block's STA measured it, and the
+   patch adds the worst derated value less that same figure, so the two agree
+   up to the tables' linear interpolation between their slew points and their
+   rounding to 0.01 ps. The patch used to add the derated worst path's own
+   value without derates in place of the worst value without derates, which
+   differs where derating reorders a port's paths. On pass-13 the hold
+   figures agree to 0.0 ps with the worst values and to 1.3 ps without them.
+   One figure is off in the raw model itself: ``write_timing_model`` gives
+   the ``trst_n`` recovery to ``tck``, constrained by the SDC's 50 ns maximum
+   delay, as 1.3761 ns without derates where the block's STA finds 1.3699 ns
+   on the same path, so the derated model is 6.2 ps pessimistic there. For an
    output, ``write_timing_model`` builds the table from the port driver's
    delay into a lumped load, so it sees the chip's load at the driver, where
    the block's STA sees it behind the port net's resistance: the model reads
@@ -555,8 +561,7 @@ views, since it times the block's own database.
    through the net). The check takes the sum of the net's resistors from the
    SPEF, which is at least the resistance from the driver to the pin; on
    pass-10 the largest is 1,271 ohms on ``de_out[119]``, 25.4 ps at 20 fF.
-   The 5 ps also covers the tables' linear interpolation between their load
-   points and their rounding to 0.01 ps.
+   The 5 ps covers the interpolation and rounding on both kinds of figure.
 
    On pass-10 the largest differences are 2.5 ps (setup) and 1.7 ps (hold) at
    the slow corner and 1.1 ps and 2.7 ps at the fast corner, and -13.9 ps

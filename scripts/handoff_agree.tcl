@@ -95,7 +95,7 @@ proc ::handoff::main {} {
       continue
     }
     set allowed [expr {$tolerance + 1e-3 * [dict get $block load $port] * [dict get $block rnet $port]}]
-    foreach side {late early} model $value figure [dict get $block out $key] {
+    foreach side {late early} model $value figure [lrange [dict get $block out $key] 0 1] {
       if {$figure eq "" || $model eq ""} {
         lappend failed "clock-to-output [join $key { }]: no $side arrival on [expr {$figure eq "" ? "the block" : "the model"}]"
         continue

@@ -371,21 +371,21 @@ proc ::handoff::read_ports {file} {
         dict set found [lindex $fields 0] [lindex $fields 1] [lindex $fields 2]
       }
       in {
-        if {[llength $fields] != 11 || [lindex $fields 3] ni {rise fall} || [lindex $fields 4] ni {rise fall}
+        if {[llength $fields] != 12 || [lindex $fields 3] ni {rise fall} || [lindex $fields 4] ni {rise fall}
             || [lindex $fields 5] ni {setup hold}} {
           ::handoff::fail "$file:$number: cannot read: $line"
         }
-        foreach value [lrange $fields 6 9] {
+        foreach value [concat [lrange $fields 6 9] [lindex $fields 11]] {
           if {![string is double -strict $value]} { ::handoff::fail "$file:$number: cannot read: $line" }
         }
         dict set found in [lrange $fields 1 5] [lrange $fields 6 end]
       }
       out {
-        if {[llength $fields] != 7 || [lindex $fields 3] ni {rise fall} || [lindex $fields 4] ni {rise fall}
-            || ![string is double -strict [lindex $fields 5]]} {
+        if {[llength $fields] != 8 || [lindex $fields 3] ni {rise fall} || [lindex $fields 4] ni {rise fall}
+            || ![string is double -strict [lindex $fields 5]] || ![string is double -strict [lindex $fields 7]]} {
           ::handoff::fail "$file:$number: cannot read: $line"
         }
-        dict set found out [lrange $fields 1 4] [lrange $fields 5 6]
+        dict set found out [lrange $fields 1 4] [lrange $fields 5 7]
       }
       default {
         ::handoff::fail "$file:$number: cannot read: $line"

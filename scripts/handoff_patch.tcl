@@ -4,15 +4,14 @@
 # writes HANDOFF_LIB and, beside it, its early companion (.early.lib).
 # write_timing_model leaves set_timing_derate out of its own search, so its
 # model is nominal. This carries the SDC's derates into it, arc by arc, from the
-# block's STA at its ports (handoff_ports.tcl, derated):
-#   setup and hold   + (derated value - the same path's value without derates),
-#                    which undoes the early and late factors on D and L
-#   clock-to-output  + (latest derated arrival - that arrival without derates)
+# block's STA at its ports (handoff_ports.tcl, with and without the derates):
+#   setup and hold   + (derated value - value without derates)
+#   clock-to-output  + (latest derated arrival - latest arrival without derates)
 #   clock insertion  max times the late factor, min times the early one
 # and it turns the supply pins, which the model lists as inputs, into pg_pins.
 # A Liberty arc has one clock-to-output. The model's is the latest; the early
 # companion, a library of its own to be read with -min, holds the earliest
-# (its tables moved by earliest derated minus latest nominal arrival), and is
+# (its tables moved by earliest derated minus latest arrival without derates), and is
 # otherwise the same.
 # Every line of the model must be of a form that is read here.
 
@@ -143,12 +142,7 @@ proc ::handoff::main {} {
         if {![dict exists $ports in $key]} {
           ::handoff::fail "$raw:$number: the block's STA has no $kind of $pin to $related ($rf input, $edge edge)"
         }
-        lassign [dict get $ports in $key] value data latency margin
-        if {$kind eq "setup"} {
-          set nominal [expr {$data / $late - $latency / $early + $margin}]
-        } else {
-          set nominal [expr {$latency / $late - $data / $early + $margin}]
-        }
+        lassign [dict get $ports in $key] value data latency margin endpoint nominal
         set add [expr {$value - $nominal}]
         dict set used in $key 1
         dict incr counts $kind
@@ -157,12 +151,12 @@ proc ::handoff::main {} {
         if {![dict exists $ports out $key]} {
           ::handoff::fail "$raw:$number: the block's STA has no arrival at $pin from $related ($edge edge, $table)"
         }
-        lassign [dict get $ports out $key] arrival earliest
+        lassign [dict get $ports out $key] arrival earliest nominal
         if {![string is double -strict $earliest]} {
           ::handoff::fail "$raw:$number: the block's STA has no earliest arrival at $pin from $related"
         }
-        set add [expr {$arrival - $arrival / $late}]
-        set add_early [expr {$earliest - $arrival / $late}]
+        set add [expr {$arrival - $nominal}]
+        set add_early [expr {$earliest - $nominal}]
         dict set used out $key 1
         dict incr counts output
       } elseif {[regexp {^(min|max)_clock_tree_path$} $type -> side] && $table in {cell_rise cell_fall}} {

@@ -75,6 +75,14 @@ proc ::handoff::main {} {
   ::handoff::say "$dropped port delays left out; clocks [join [lmap clock $clocks { lindex $clock 0 }] {, }]"
   set measured_out [::handoff::sta::measure_outputs $clocks $outputs]
   set measured_in [::handoff::sta::measure_inputs $clocks $inputs]
+
+  # write_timing_model takes each port's worst path without derates, which
+  # need not be the worst path with them (trst_n on pass-13, 6.2 ps apart)
+  unset_timing_derate
+  set nominal_out [::handoff::sta::measure_outputs $clocks $outputs]
+  set nominal_in [::handoff::sta::measure_inputs $clocks $inputs]
+  set measured_out [::handoff::sta::add_nominal $measured_out $nominal_out]
+  set measured_in [::handoff::sta::add_nominal $measured_in $nominal_in]
   set head [list mode $mode corner $corner early [dict get $derates early] late [dict get $derates late] \
               inputs [llength $inputs] outputs [llength $outputs]]
   # the resistance between each output's driver and its pin, behind which the

@@ -164,6 +164,17 @@ proc ::handoff::sta::measure_outputs {clocks outputs} {
   return $found
 }
 
+# each measured value with the worst value of its key without derates appended
+proc ::handoff::sta::add_nominal {measured nominal} {
+  dict for {key value} $measured {
+    if {![dict exists $nominal $key]} {
+      ::handoff::fail "no value without derates for [join $key { }]"
+    }
+    dict set measured $key [linsert $value end [lindex [dict get $nominal $key] 0]]
+  }
+  return $measured
+}
+
 # the measurements into a TSV file: one line a value, and a last 'end' line
 proc ::handoff::sta::write {file head clocks loads resistances inputs outputs} {
   set handle [open $file w]
