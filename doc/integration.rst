@@ -335,11 +335,6 @@ run clears them.
        and ``wc_y0_f`` 0.620 and 0.615 ns ahead, against 0.45 to 0.6 ns
      - none at the ports. Setup and hold at the macros, BIST paths included,
        pass sign-off
-   * - scan shift with fast-corner delays (simulation)
-     - fails on chains 1 and 3, while sign-off's static timing finds shift
-       hold met on every path
-     - the test program should shift at the test clock's rate and check each
-       chain's length first, as the chain order file gives it
    * - timing model against the block's STA (``handoff-agree``)
      - at the slow corner the ``trst_n`` setup to ``tck`` differs by 6.2 ps,
        over the 5 ps tolerance; every other figure, and the fast corner, agree

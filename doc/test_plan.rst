@@ -343,7 +343,7 @@ ones simulated.
    * - ``scan-shift-fast``
      - every bit at ``scan_out`` over one shift with the fast corner's delays,
        and each chain's length by a single one
-     - ``scan-shift-fast-bad``, 3 cases
+     - ``scan-shift-fast-bad``, 4 cases
      - 3,118 bits a chain (3,125 on chain 7) without error, 4 min 53 s
    * - ``final-bist``
      - two BIST runs through the TAP, ``BIST_STATUS`` over the TAP and
@@ -368,10 +368,10 @@ Verilator reads no SDF, and its build of timed assignments grows beyond the
 machine (2,000 of them took 5 minutes and 10 GB).
 
 ``scan-shift-fast`` therefore writes the delays into the netlist. It takes
-the 16,392 cells that carry the shift (the trees from the clock multiplexers,
-the ``scan_en`` buffers, every scan flop, the lockup latch and the cells on the
-scan connections), gives each of their pins its wire delay, adds the arc of
-that pin for a buffer, inverter, multiplexer or clock gate, and gives each
+the 16,405 cells that carry the shift on pass-13 (the trees from the clock
+multiplexers, the ``scan_en`` buffers, every scan flop, the lockup latch and
+the cells on the scan connections, hold delay cells included), gives each of
+their pins its wire delay, adds the arc of that pin for a buffer, inverter, multiplexer or clock gate, and gives each
 flop's Q its clock-to-output delay, rise and fall apart, at the minimum of the
 SDF's triples. Icarus runs the shift (4,407 clocks) with the functional logic
 at zero delay, which decides nothing while ``scan_en`` is high. The capture
@@ -392,14 +392,15 @@ result rests on the hold times of the kit's Liberty.
 Not checked by the exit simulations: capture timing with delays, timing checks
 of any kind, and delays in the functional logic and the macros.
 
-Listed miss: on pass-12's final database ``scan-shift-fast`` fails on chains 1
-and 3 (392 and 138 bit errors; the chains measure 1,289 and 1,286 flops against
-1,290), so at some links the data passes a flop one clock early, while
-sign-off's static timing in the shift mode at the fast corner finds hold met on
-every path (+0.035 ns worst, on a ``de_out`` port). Pass-11 and pass-12 have a
-new core tree (a buffer every 200 um down the trunks, and a buffer of their own
-for registers far from a trunk buffer), whose spread at the slow corner grew to
-1.03 ns. The failing links were not located, so it is not known whether the
-simulation's simplifications (minimum of the triples, no timing checks, the
-lockup latch's gate at its wire delay) or a hold race that the timing model
-misses cause it. Pass-10's database passed the same run.
+The list of cells that carry the shift is searched backwards from the scan
+pins and stops at flops, latches and ties. The hold fix puts up to four
+``sg13g2_dlygate4sd3_1`` cells in series on a chain link, and a search that
+also stopped at delay cells kept only the last of them. On pass-13's database
+this left 208 delay cells and 4 buffers of the chains at zero delay, as well as
+the two ``test_clk`` buffers ahead of ``test_clock_fabric_delay_0_cell``.
+Five links from the window cache collars, whose capturing flops are clocked
+about 0.48 ns later than the launching ones, lost 0.75 ns of data delay and
+raced, so chains 1 and 3 measured 1,289 and 1,286 flops. OpenSTA gives those
+links +0.50 ns of hold slack with sign-off's derates. The script now fails when
+a cell of the chain order is missing from the list, and the bad inputs include
+such a list.

@@ -84,7 +84,9 @@ while {[llength $pending]} {
   set master [[$inst getMaster] getName]
   if {[dict exists $shift_cells [$inst getName]] || ![string match sg13g2_* $master]} continue
   dict set shift_cells [$inst getName] 1
-  if {[regexp {^sg13g2_(sdf|dl|dfrb|tie)} $master]} continue
+  # the hold fix puts delay cells (sg13g2_dlygate*) in series, so the search
+  # stops at flops, latches and ties only and goes on through every delay cell
+  if {[regexp {^sg13g2_(sdf|dfrb|dl[lh]|tie)} $master]} continue
   # a clock gate passes its clock, and scan_en through SCE, so its enable cone stays out
   foreach input [$inst getITerms] {
     if {![$input isInputSignal]} continue

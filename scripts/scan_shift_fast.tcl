@@ -282,11 +282,26 @@ if {[catch {exec env ODB=$database OUT=$order timeout 600 \
 }
 puts "scan shift fast: chain order, [expr {[clock seconds] - $start}] s"
 set handle [open $order]
-set ports [regexp -all -inline -line {^\d+ \d+ \d+ [01] scan_out\[\d+\] port -$} [read $handle]]
+set chain_text [read $handle]
 close $handle
+set ports [regexp -all -inline -line {^\d+ \d+ \d+ [01] scan_out\[\d+\] port -$} $chain_text]
 if {[llength $ports] != 8} {
   fail "[llength $ports] chain ends in $order, not 8"
 }
+
+# every cell on a chain needs its delays, since one left off the list runs at
+# zero delay and can race the next flop
+set undelayed {}
+foreach {line name master} [regexp -all -inline -line {^\d+ \d+ \d+ [01] (\S+) (sg13g2_\w+) \S+$} $chain_text] {
+  set name [string map {\\ {}} $name]
+  if {![info exists shift_master($name)]} {
+    lappend undelayed "$name ($master)"
+  }
+}
+if {[llength $undelayed]} {
+  fail "[llength $undelayed] chain cells have no delays in $cell_list, first [lindex $undelayed 0]"
+}
+
 set handle [open [file join $build scan_chains.svh] w]
 puts $handle "task load_chains;\n  begin"
 foreach port $ports {

@@ -66,11 +66,29 @@ set handle [open [file join $build cut_line.sdf] w]
 puts -nonewline $handle $cut
 close $handle
 
+# a hold delay cell of a chain left off the shift cells
+set delay_cell [lindex [regexp -all -inline -line {^\d+ \d+ \d+ [01] (\S+) sg13g2_dlygate\w+ -$} [read_file $order]] 1]
+if {$delay_cell eq ""} {
+  fail "no delay cell on the chains"
+}
+set delay_cell [string map {\\ {}} $delay_cell]
+set kept {}
+foreach line [split [string trim [read_file [file join $source shift_cells.txt]]] \n] {
+  if {[lindex $line 0] ne $delay_cell} {
+    lappend kept $line
+  }
+}
+set handle [open [file join $build dropped_cell.txt] w]
+puts $handle [join $kept \n]
+close $handle
+
 set inputs [list NETLIST=[file join $source rodna_dcd.v] SHIFT_CELLS=[file join $source shift_cells.txt]]
 set cases [list \
   missing_parasitics [list SPEF_FAST=[file join $build none.spef]] {no file at} \
   cut_line [concat SDF=[file join $build cut_line.sdf] $inputs] {not understood} \
-  late_clock [concat SDF=[file join $build late_clock.sdf] $inputs] {ERROR chain 3: scan_out}]
+  late_clock [concat SDF=[file join $build late_clock.sdf] $inputs] {ERROR chain 3: scan_out} \
+  dropped_cell [list SDF=[file join $source fast.sdf] NETLIST=[file join $source rodna_dcd.v] \
+    SHIFT_CELLS=[file join $build dropped_cell.txt]] {have no delays}]
 
 set failed_as_expected 0
 foreach {name settings message} $cases {
