@@ -372,11 +372,16 @@ ahead of the registers at the slow corner. The read gains that much, and the
 macro inputs need far less hold repair. Macro input setup is negative in the
 kit's Liberty (about -0.9 ns on ``A_DIN``), so the input paths can spare it.
 The tree builder never sees the SRAM clock pins. After the tree they hang on a
-branch of their own from the core clock multiplexer: a root buffer, a repeater
-every 400 um to each strip, a buffer per strip and one beside each macro. Buffers
-are then added in front of a strip's buffer and in front of single pins until
-each lead is within 0.04 ns of 0.525 ns, as the project's clock-tree check
-measures it at the slow corner.
+branch of their own from the core clock multiplexer: a root buffer and a
+repeater every 400 um to each strip. There two strip buffers stand side by
+side. One drives a buffer beside each macro's ``A_CLK``, the other drives the
+collars' macro clock gates directly, since a gate's own delay would otherwise
+come on top of the macro buffer's. Buffers are then added in front of a strip
+buffer and in front of single pins until each lead is within 0.04 ns of
+0.525 ns, as the project's clock-tree check measures it at the slow corner.
+Routing takes 0.2 to 0.4 ns off the leads, so the timing ECO measures them
+again on the extracted database and removes or adds those buffers until each
+lead is within 0.05 ns of 0.525 ns.
 
 The figures below are the kit's Liberty values at the smallest slew and load,
 which is the short side for hold. The clock-path OCV term assumes about 1 ns of
