@@ -184,5 +184,6 @@ with built trees; where a row says sign-off, they are sign-off's extracted
 figures with 5% OCV and hold is given at the slow and fast corners. Records: ``place_1.rst``, ``place_2.rst``, ``pass_1.rst``,
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
 recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
-``pass_11.rst`` (pass-12 and pass-13 are recorded there too), and
+``pass_11.rst`` (pass-12 and pass-13 are recorded there too), ``pass_14.rst``
+(pass-15 too), and
 ``correlation.rst``.

@@ -76,6 +76,12 @@ Closed:
 - the hand-off views (`make handoff`), with their load and netlist checks
 
 Open (each stands in `signoff/pending` or below):
+- pass-14, a clean-checkout `make signoff` of 1ee3b50 (`runs/pass_14.rst`),
+  printed SIGNOFF FAIL on clock slew alone: 156.7 ps against 150 ps on two
+  pass-through registers of `clknet_near_13`. Pass-15, a clean-checkout run
+  of 8a95548 with the SRAM gate branch, the hand-off and the scan fixes, has
+  no verdict yet. Release 1.0 is not made. The kit's extra DRC rules gave 0
+  markers on pass-14 (862 rules, 2 h 19 min).
 - the SRAM clock leads (project's own clock-tree check): 11 `A_BIST_CLK`
   pins are 0.304 to 0.412 ns ahead at the slow corner, and two `A_CLK` pins
   0.615 and 0.620 ns. The core tree now arrives
@@ -88,9 +94,9 @@ Open (each stands in `signoff/pending` or below):
   which differs by 6.2 ps against the 5 ps tolerance; every other input, hold
   and clock-to-output figure is inside it (largest 1.3 ps hold, 13.5 ps
   clock-to-output against its own tolerance)
-- not run: the kit's extra DRC rules (`decks.extra_rules = false`, as at a
-  release above 10,000 cells; on pass-6 they had not ended after 2 h 20 min)
-  and its density rules (no metal fill)
+- the kit's extra DRC rules are left out of `make signoff` (`decks.extra_rules
+  = false`, as at a release above 10,000 cells); `make extra-drc` ran them once,
+  on pass-14: 0 markers. Not run: the density rules (no metal fill)
 - release 1.0 is not made: it needs one `make signoff` from a clean checkout
   of the closing commit, which pass-13 is not (it continues pass-11's build
   through two later ECO rounds), and then `signoff run --release`
