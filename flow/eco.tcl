@@ -185,11 +185,21 @@ report_slack before
 set aim $::env(SRAM_CLOCK_LEAD)
 set step 0.11
 set leads [measure_leads]
+# a macro's side as the tree step chose it, by its A_CLK pin against the die's centre
+set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 dict for {macro pins} $leads {
   puts [format "eco: %s lead A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
-  set side_net [[[$block findInst sram_clock_${macro}_u_macro_buffer] findITerm A] getNet]
-  dict lappend sides [string range [$side_net getName] 11 end] $macro
+  lassign [[[$block findInst $macro.u_macro] findITerm A_CLK] getAvgXY] found x y
+  dict lappend sides [expr {$x < $die_center ? "west" : "east"}] $macro
 }
+# Global routing's incremental mode starts ahead of the first edit, so that
+# the router sees every net that the ECO creates: started after the trims on
+# pass-15, it left a delay cell's new net (sram_clock_cq_0_u_macro_gate_eco_0)
+# without a guide, and the detailed router left it unrouted.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+global_route -start_incremental
 set removed 0
 set added 0
 dict for {side macros} $sides {
@@ -245,10 +255,6 @@ foreach inst $kept {
 }
 puts "eco: SRAM clock branch, $removed trim buffers removed, $added added"
 
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-global_route -start_incremental
 # Weak gates on long routed nets, by their extracted slew at the slow corner,
 # take a strong buffer before repair: IHP has no larger o21ai, nand3 or nand4,
 # and repair met such nets with estimates on the wires that it had changed.
@@ -358,6 +364,19 @@ while {[check_antennas] && $antenna_rounds < 4} {
 }
 if {[check_antennas]} {
   puts "eco: antenna violations left after $antenna_rounds repairs"
+}
+# every net with two or more pins has wires; the router does not report a
+# net that it was never given
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets with no wires after detailed routing: [lrange $unrouted 0 9]"
 }
 
 extract

@@ -96,8 +96,36 @@ puts "clock tree: [llength $wide] drivers over 8 sinks split behind $split buffe
 # Trunk buffers of an H-tree level also clock registers that stand far from
 # them: on pass-10 the fabric tree's level-4 buffers drove pass-through
 # registers in the bus channels up to 400 um away, at 344 ps of clock slew.
-# Registers over 100 um from their driver get a buffer at their own centre.
+# Registers over 100 um from their driver get a buffer at their own centre,
+# in groups of at most eight that span at most 60 um: pass-15 put five
+# registers spread over 240 um behind one buffer (clknet_near_13), whose
+# wire gave u_passthru.west_stage[91] 207 ps of clock slew at the typical
+# corner and an arrival 0.51 ns after the fabric ports' mean.
+proc clusters {points limit} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || ([llength $points] <= 8 && max($span_x, $span_y) <= $limit)} {
+    return [list $points]
+  }
+  # split at the widest gap along the longer side
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set cut 0
+  set widest -1
+  for {set i 0} {$i < [llength $points] - 1} {incr i} {
+    set gap [expr {[lindex $points $i+1 $axis] - [lindex $points $i $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [clusters [lrange $points 0 $cut] $limit] [clusters [lrange $points $cut+1 end] $limit]]
+}
+
 set near 0
+set near_groups {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -118,17 +146,23 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far_loads]} continue
-  set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $far_loads {lindex $load 1}]] / [llength $far_loads])}]
-  set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $far_loads {lindex $load 2}]] / [llength $far_loads])}]
-  set output [clock_net clknet_near_$near]
-  foreach load $far_loads {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $output
-  }
-  add_buffer sg13g2_buf_8 clkbuf_near_$near [list $x $y] $net $output
-  incr near
+  lappend near_groups [list $net $far_loads]
 }
-puts "clock tree: $near groups of far registers behind a buffer at their centre"
+foreach entry $near_groups {
+  lassign $entry net far_loads
+  foreach group [clusters $far_loads [expr {60 * $dbu}]] {
+    set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
+    set output [clock_net clknet_near_$near]
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    add_buffer sg13g2_buf_8 clkbuf_near_$near [list $x $y] $net $output
+    incr near
+  }
+}
+puts "clock tree: [llength $near_groups] drivers with far registers, $near groups of those registers behind a buffer at their centre"
 detailed_placement
 puts "clock gates: $pulled first buffers moved beside their gates"
 
@@ -164,13 +198,16 @@ if {![string match u_core_clock_mux?u_cell [$root_driver getName]]} {
 
 # early branch: a root buffer beside the multiplexer, a trunk with a repeater
 # every 400 um to each side's strip of macros, and there two strip buffers:
-# one for the A_CLK pins, each behind a buffer of its own, and one for the
-# macros' clock gates, whose A_BIST_CLK output comes a gate later. On pass-13,
-# with every trim buffer taken off, the A_CLK leads were 0.47 to 0.62 ns and
-# the A_BIST_CLK leads 0.30 to 0.41 ns, behind the same per-macro buffer
-# (0.3 ns at the slow corner, from the strip's slew) and then the gate
-# (0.2 ns): a branch that can only be delayed had no way up. Fed from the
-# strip, the gates lead the A_CLK pins, and trims set both.
+# one driving the A_CLK pins and one the macros' clock gates, whose
+# A_BIST_CLK output comes a gate later. On pass-13, with every trim buffer
+# taken off, the A_CLK leads were 0.47 to 0.62 ns and the A_BIST_CLK leads
+# 0.30 to 0.41 ns, behind one per-macro buffer (0.3 ns at the slow corner,
+# from the strip's slew) and then the gate (0.2 ns): a branch that can only
+# be delayed had no way up. Pass-15 fed the gates from their own strip buffer
+# but kept a per-macro buffer ahead of each A_CLK pin, and the west strip's
+# A_CLK leads ended at 0.38 ns with all of the side's trims taken off, where
+# its gates, a buffer shallower, ended at 0.51 to 0.53 ns. Both strips now
+# drive their pins directly (A_CLK is 3.8 fF), and trims set both.
 set sram_root_net [clock_net sram_clock_root]
 set root_location [$root_driver getLocation]
 add_buffer sg13g2_buf_16 sram_clock_root_buffer $root_location $root_net $sram_root_net
@@ -216,10 +253,7 @@ dict for {side names} $sides {
   set side_buffer($side,gate) [add_buffer sg13g2_buf_16 sram_clock_${side}_gate_buffer [list $center_x $center_y] $input $gate_net]
   foreach name $names {
     set pins [dict get $::sram_macros $name]
-    set leaf_net [clock_net sram_clock_[string map {. _ / _} $name]]
-    add_buffer sg13g2_buf_4 sram_clock_[string map {. _ / _} $name]_buffer \
-      [pin_location [dict get $pins clock]] $side_net $leaf_net
-    [dict get $pins clock] connect $leaf_net
+    [dict get $pins clock] connect $side_net
     [dict get $pins gate] connect $gate_net
   }
 }
