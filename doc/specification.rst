@@ -374,9 +374,10 @@ kit's Liberty (about -0.9 ns on ``A_DIN``), so the input paths can spare it.
 The tree builder never sees the SRAM clock pins. After the tree they hang on a
 branch of their own from the core clock multiplexer: a root buffer and a
 repeater every 400 um to each strip. There two strip buffers stand side by
-side. One drives a buffer beside each macro's ``A_CLK``, the other drives the
-collars' macro clock gates directly, since a gate's own delay would otherwise
-come on top of the macro buffer's. Buffers are then added in front of a strip
+side. One drives the macros' ``A_CLK`` pins, the other the collars' macro
+clock gates, both directly: with a buffer ahead of each ``A_CLK`` pin (run
+pass-15), the west strip's ``A_CLK`` leads ended at 0.38 ns with every trim
+taken off, 0.14 ns below its gates. Buffers are then added in front of a strip
 buffer and in front of single pins until each lead is within 0.04 ns of
 0.525 ns, as the project's clock-tree check measures it at the slow corner.
 Routing takes 0.2 to 0.4 ns off the leads, so the timing ECO measures them
@@ -422,7 +423,9 @@ capture do not share cost about 0.2 ns of setup. A ``sg13g2_buf_16`` drives
 limit. A trunk buffer never clocks a register more than 100 um away: such
 registers get a buffer of their own at their centre, since pass-10's fabric
 trunk buffers drove pass-through registers in the bus channels at 344 ps of
-clock slew.
+clock slew. A group spans at most 60 um and holds at most eight registers:
+pass-15's one group of five over 240 um gave 207 ps of clock slew at the
+typical corner.
 
 Timing closure
 --------------

@@ -365,16 +365,9 @@ while {[check_antennas] && $antenna_rounds < 4} {
 if {[check_antennas]} {
   puts "eco: antenna violations left after $antenna_rounds repairs"
 }
-# every net with two or more pins has wires; the router does not report a
-# net that it was never given
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+# every net with two or more pins has wires
+source [file join $::env(RODNA_ROOT) flow unrouted.tcl]
+set unrouted [unrouted_nets $block]
 if {[llength $unrouted]} {
   error "eco: [llength $unrouted] nets with no wires after detailed routing: [lrange $unrouted 0 9]"
 }

@@ -4,7 +4,9 @@
 # Times the routed database as the flow's ECO does (both corners loaded, the
 # flow's constraints, OpenRCX with sign-off's corner scaling) and compares the
 # worst setup endpoints at the slow corner with sign-off's slack on the same
-# endpoints in func and mbist.
+# endpoints in func and mbist. Where the two differ by over 20 ps and the
+# flow's path through sign-off's startpoint is another path than its worst,
+# that path is compared in its place, and the line names both.
 
 proc fail {message} {
   puts "correlate: $message"
@@ -43,6 +45,7 @@ foreach mode $modes {
     set slack [lindex $fields 4]
     if {![info exists signoff($mode,$pin)] || $slack < $signoff($mode,$pin)} {
       set signoff($mode,$pin) $slack
+      set signoff_start($mode,$pin) [lindex $fields 6]
     }
     incr rows
   }
@@ -100,7 +103,30 @@ set_propagated_clock [all_clocks]
 set worst {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count \
     -endpoint_path_count 1 -sort_by_slack] {
-  lappend worst [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  set end [get_full_name [$path_end pin]]
+  # the path's pins run back from the endpoint to its source: a clock port
+  # for a register's launch, else the data's input port
+  set source [get_full_name [lindex [[$path_end path] pins] end]]
+  lappend worst [list $end [sta::time_sta_ui [$path_end slack]] $source]
+}
+
+# The flow's constraints leave test_mode and scan_en free, which sign-off's
+# modes hold by case analysis, so the flow's worst path to an endpoint can
+# start where sign-off's cannot (pass-15: from port rst_core_n through the
+# reset's test bypass, under set_max_delay -ignore_clock_latency, 1.6 ns
+# below sign-off's path from the reset synchronizer). Such an endpoint is
+# compared again on the flow's own path through sign-off's startpoint.
+proc slack_through {start pin} {
+  set from [expr {[string first / $start] >= 0 ? [get_pins -quiet $start] : [get_ports -quiet $start]}]
+  if {$from eq ""} {
+    return ""
+  }
+  set ends [find_timing_paths -path_delay max -scenes slow -through $from -to [get_pins $pin] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 set worst [lrange [lsort -real -index 1 $worst] 0 [expr {$count - 1}]]
 if {[llength $worst] < $count} {
@@ -110,9 +136,11 @@ set outside 0
 set unmatched 0
 set largest 0.0
 puts [format "%-60s %9s %9s %9s %9s" endpoint flow func mbist difference]
+set retimed 0
 foreach entry $worst {
-  lassign $entry pin slack
+  lassign $entry pin slack source
   set nearest ""
+  set nearest_mode ""
   set values {}
   foreach mode $modes {
     if {[info exists signoff($mode,$pin)]} {
@@ -120,6 +148,7 @@ foreach entry $worst {
       lappend values [format %9.3f $value]
       if {$nearest eq "" || abs($value - $slack) < abs($nearest - $slack)} {
         set nearest $value
+        set nearest_mode $mode
       }
     } else {
       lappend values [format %9s -]
@@ -131,15 +160,27 @@ foreach entry $worst {
     continue
   }
   set difference [expr {$slack - $nearest}]
+  set note ""
+  set signoff_startpoint $signoff_start($nearest_mode,$pin)
+  # compared again only where the flow's path through sign-off's startpoint
+  # is another path than the flow's worst
+  if {abs($difference) > $limit} {
+    set through [slack_through $signoff_startpoint $pin]
+    if {$through ne "" && abs($through - $slack) > $limit} {
+      set note [format " (the flow's worst path comes from %s; its path through sign-off's startpoint %s: %.3f)" $source $signoff_startpoint $through]
+      set difference [expr {$through - $nearest}]
+      incr retimed
+    }
+  }
   set largest [expr {max($largest, abs($difference))}]
   if {abs($difference) > $limit} {
     incr outside
   }
-  puts [format "%-60s %9.3f %s %9.3f" $pin $slack [join $values " "] $difference]
+  puts [format "%-60s %9.3f %s %9.3f%s" $pin $slack [join $values " "] $difference $note]
 }
 file delete -force $work
-puts [format "correlate: %d worst endpoints at the slow corner, largest difference %.3f ns, %d over %.3f ns, %d not in sign-off's tables" \
-  [llength $worst] $largest $outside $limit $unmatched]
+puts [format "correlate: %d worst endpoints at the slow corner, largest difference %.3f ns, %d over %.3f ns, %d not in sign-off's tables, %d compared on sign-off's startpoint" \
+  [llength $worst] $largest $outside $limit $unmatched $retimed]
 if {$outside || $unmatched} {
   puts "correlate: FAIL"
   exit 1
