@@ -68,4 +68,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "clock gates: %d moved to their sinks, farthest by %.0f um" $moved \
   [expr {$far / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+
+# The kept mode buffers are dont_touch, and the resizer's hold repair stops
+# with an error when the one load that it must delay is such a cell
+# (RSZ-3009 at global routing, on u_mbist.active_q into
+# u_mbist.u_active_buf.u_cell/A, in a trial of the tree that groups far
+# registers by span). Each gets a plain buffer ahead of its input, in front of
+# which hold repair can place its delay cells; the kept cell stays as it was.
+set block [ord::get_db_block]
+foreach name {u_tap.u_test_mode_buf.u_cell u_mbist.u_active_buf.u_cell} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "kept mode buffer $name not found"
+  }
+  set iterm [$inst findITerm A]
+  set input [$iterm getNet]
+  set stem [string map {. _} [file rootname [file rootname $name]]]_keep_input
+  set net [odb::dbNet_create $block $stem]
+  $iterm disconnect
+  $iterm connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${stem}_buffer]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+}
+global_connect
 detailed_placement
+puts "kept mode buffers: a plain buffer ahead of each"
