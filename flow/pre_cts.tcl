@@ -85,8 +85,11 @@ foreach name {u_tap.u_test_mode_buf.u_cell u_mbist.u_active_buf.u_cell} {
   set input [$iterm getNet]
   set stem [string map {. _} [file rootname [file rootname $name]]]_keep_input
   set net [odb::dbNet_create $block $stem]
+  # odb refuses to reconnect a dont_touch cell's pin (ODB-0370)
+  $inst setDoNotTouch false
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch true
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${stem}_buffer]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
