@@ -12,7 +12,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME
 
 STAMPS = tclsh $(PROJECT)/scripts/stage_stamps.tcl
 
-.PHONY: synth floorplan place cts grt route final check timing image early clean
+.PHONY: synth floorplan place cts grt route final eco-extra check timing image early clean
 
 synth:
 	$(STAMPS) check $(WORK)
@@ -66,6 +66,13 @@ TIMING_STAGE ?= 3_place
 timing:
 	TIMING_STAGE=$(TIMING_STAGE) TIMING_TEXT=$(WORK)/place_timing.txt $(ORFS) run \
 	  RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# an extra ECO round on a finished run's routed database, then the final stage again
+eco-extra:
+	test -e $(RESULTS)/5_route_eco_extra.done || { \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extra_round.tcl RUN_LOG_NAME_STEM=5_route_eco_extra && \
+	  test -e $(RESULTS)/5_route_eco_extra.done; }
+	$(ORFS) finish
 
 image:
 	RESULTS_DIR=$(RESULTS) IMAGE=$(WORK)/place.png QT_QPA_PLATFORM=offscreen \

@@ -202,6 +202,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 global_route -start_incremental
 set removed 0
 set added 0
+# ECO_SRAM_TRIMS=0 leaves the branch's trims as they are (a round on a
+# database whose leads an earlier run has already set)
+if {![info exists ::env(ECO_SRAM_TRIMS)] || $::env(ECO_SRAM_TRIMS)} {
 dict for {side macros} $sides {
   foreach pin {clock gate} {
     # A branch (a side's strip buffer for its A_CLK pins, or for its gates)
@@ -240,6 +243,34 @@ dict for {side macros} $sides {
     }
   }
 }
+}
+# An A_CLK pin that hangs on the strip without a cell of its own sees the
+# strip's wire slew at every corner, against the SRAM's limit of 0.595 ns
+# (slow), 0.476 ns (typical) and 0.38 ns (fast): pass-16, whose strips drive
+# the pins directly, read 0.59 ns at the typical corner on five pins. Such a
+# pin, at over 0.30 ns at the slow corner, gets an sg13g2_buf_4 beside it.
+set local 0
+dict for {macro pins} $leads {
+  set iterm [[$block findInst $macro.u_macro] findITerm A_CLK]
+  set slew [get_property [get_pins $macro.u_macro/A_CLK] slew_max]
+  if {$slew <= 0.30} continue
+  set stem sram_clock_${macro}_a_clk
+  if {[$block findInst ${stem}_buffer] ne "NULL"} continue
+  set input [$iterm getNet]
+  set net [odb::dbNet_create $block $stem]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${stem}_buffer]
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  puts [format "eco: %s A_CLK slew %.3f ns, a buffer of its own" $macro $slew]
+  incr local
+}
+puts "eco: $local A_CLK pins given a buffer of their own"
 # global_connect skips cells marked dont_touch: pass-8's test-clock delay
 # cells, kept after the tree, reached sign-off with no supply
 set kept {}

@@ -1,5 +1,6 @@
-# placed layout as a picture: macros, pins, cells and blockages, without wiring
-read_db $::env(RESULTS_DIR)/3_place.odb
+# placed layout as a picture: macros, pins, cells and blockages; ODB names
+# another database, such as the final one, whose wiring then shows too
+read_db [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
