@@ -67,12 +67,13 @@ timing:
 	TIMING_STAGE=$(TIMING_STAGE) TIMING_TEXT=$(WORK)/place_timing.txt $(ORFS) run \
 	  RUN_SCRIPT=$(PROJECT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
 
-# an extra ECO round on a finished run's routed database, then the final stage again
+# an extra ECO round on a finished run's routed database, then the final stage's
+# steps alone (ORFS's own targets judge by date and would rebuild every stage)
 eco-extra:
 	test -e $(RESULTS)/5_route_eco_extra.done || { \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extra_round.tcl RUN_LOG_NAME_STEM=5_route_eco_extra && \
 	  test -e $(RESULTS)/5_route_eco_extra.done; }
-	$(ORFS) finish
+	$(ORFS) do-finish do-gds
 
 image:
 	RESULTS_DIR=$(RESULTS) IMAGE=$(WORK)/place.png QT_QPA_PLATFORM=offscreen \
