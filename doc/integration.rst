@@ -317,31 +317,40 @@ the sequence that the test program uses is the one that has been simulated.
 Not signed off
 --------------
 
-Sign-off passes on run pass-13, the database of the hand-off views. Pass-13
-continues pass-11's clean-checkout build through two later ECO rounds, so the
-release, which needs one ``make signoff`` from a clean checkout, is not yet
-made. The items below are open, and the chip must allow for them until a later
-run clears them.
+Release 1.0 is commit bf7bd81. Its clean-checkout run, pass-16, fails sign-off
+on electrical alone: slew on five SRAM ``A_CLK`` pins at the typical and fast
+corners, and one overloaded repair buffer. The hand-off views come from
+pass-16e, pass-16's routed database with one more ECO round (``make
+eco-extra``), on which sign-off passes; pass-16e is not a clean-checkout run.
+The items below are open, and the chip must allow for them until a later run
+clears them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state on pass-13
+     - state
      - meaning for the chip
+   * - clean-checkout sign-off
+     - pass-16 (release commit bf7bd81): SIGNOFF FAIL on electrical;
+       pass-16e (the hand-off database): SIGNOFF PASS
+     - none, if the chip takes pass-16e's views
    * - SRAM clock leads (the project's own clock-tree check)
-     - 11 ``A_BIST_CLK`` pins are reached only 0.304 to 0.412 ns ahead of
-       the registers at the slow corner, and the ``A_CLK`` pins of ``wc_y0_b``
-       and ``wc_y0_f`` 0.620 and 0.615 ns ahead, against 0.45 to 0.6 ns
+     - on pass-16e the ``A_CLK`` pins of ``wc_c_b``, ``wc_c_f``, ``wc_y0_b``
+       and ``wc_y0_f`` are reached only 0.24 to 0.26 ns ahead of the
+       registers at the slow corner, and several others up to 0.667 ns,
+       against 0.45 to 0.6 ns; every ``A_BIST_CLK`` pin is inside
      - none at the ports. Setup and hold at the macros, BIST paths included,
        pass sign-off
    * - timing model against the block's STA (``handoff-agree``)
-     - at the slow corner the ``trst_n`` setup to ``tck`` differs by 6.2 ps,
-       over the 5 ps tolerance; every other figure, and the fast corner, agree
-     - the TAP reset's release has 47 ns of recovery slack, so 6.2 ps of
+     - at the slow corner the ``trst_n`` setup to ``tck`` differs by about
+       5 ps (4.7 to 6.2 ps over the runs), at the 5 ps tolerance; every
+       other figure, and the fast corner, agree
+     - the TAP reset's release has 47 ns of recovery slack, so a few ps of
        model error there does not matter at the chip
    * - physical checks not run
-     - the kit's extra DRC rules, and its density rules (no metal fill yet)
+     - the kit's extra DRC rules on the release database (run once, on
+       pass-14's: 0 markers), and its density rules (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Hand-off views

@@ -176,6 +176,46 @@ Runs
      - 0 (deck and router)
      - 78,918
      - 1.370
+   * - pass-14
+     - 1ee3b50, clean checkout
+     - GDS, ``make signoff`` (SIGNOFF FAIL: clocks)
+     - +0.011 (extracted, sign-off)
+     - 0
+     - +0.036 (worst over the corners)
+     - 0
+     - 0 (deck and router)
+     - 78,931
+     - 1.370
+   * - pass-15
+     - 8a95548, clean checkout
+     - GDS, ``make signoff`` (SIGNOFF FAIL: routing, lvs, parasitics, clocks)
+     - +0.033 (extracted, sign-off)
+     - 0
+     - +0.052 (worst over the corners)
+     - 0
+     - 0 (deck and router); one unrouted net
+     - 79,042
+     - 1.373
+   * - pass-16
+     - bf7bd81, clean checkout (release 1.0)
+     - GDS, ``make signoff`` and ``--release`` (SIGNOFF FAIL: electrical)
+     - +0.095 (extracted, sign-off)
+     - 0
+     - +0.050 (worst over the corners)
+     - 0
+     - 0 (deck and router)
+     - 79,079
+     - 1.374
+   * - pass-16e
+     - pass-16's build with f19bf35 (``make eco-extra``)
+     - GDS, ``signoff run`` (SIGNOFF PASS)
+     - +0.095 (extracted, sign-off)
+     - 0
+     - +0.050 (worst over the corners)
+     - 0
+     - 0 (deck and router)
+     - 79,085
+     - 1.374
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -185,5 +225,5 @@ figures with 5% OCV and hold is given at the slow and fast corners. Records: ``p
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
 recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 ``pass_11.rst`` (pass-12 and pass-13 are recorded there too), ``pass_14.rst``
-(pass-15 too), and
+(pass-15 too), ``pass_16.rst`` (pass-16e too), and
 ``correlation.rst``.

@@ -9,55 +9,50 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-13](runs/pass_13_layout.png)
+![layout of pass-16](runs/pass_16_layout.png)
 
-The design passes sign-off: `signoff run signoff/rodna_dcd.toml --record`
-printed **SIGNOFF PASS** (29 checks passed) on run pass-13, with setup and
-hold met in all four modes at the slow, typical and fast corners, DRC (the
-kit's main deck, 590 rules) and LVS clean, and no electrical miss. Pass-13 is
-not a clean-checkout run: it continues pass-11, a `make signoff` from a fresh
-clone, through a third ECO round (pass-12) and a fourth (pass-13) on the
-routed database, each now part of the committed flow. Release 1.0, which needs
-one clean-checkout `make signoff` at the closing commit, is not made yet. Two
-of the project's own checks fail on pass-13 and stand below: the SRAM
-`A_BIST_CLK` clock leads, and the scan shift simulation with fast-corner
-delays. The kit's extra DRC rules are left out, as a release does above
-10,000 cells.
+**Release 1.0 is commit bf7bd81, and it is not signed off.** Its
+clean-checkout `make signoff` (run pass-16, `runs/pass_16.rst`) printed
+**SIGNOFF FAIL** with 28 checks passed and one failed, electrical: slew on five
+SRAM `A_CLK` pins at the typical and fast corners, and one repair buffer at
+429 fF with 2.77 ns of slew on 14 flops. `signoff run signoff/rodna_dcd.toml
+--release` on the same build printed **SIGNOFF FAIL** as well (29 passed, the record check included; failed: electrical). Setup and hold are met in all
+four modes at the slow, typical and fast corners, and clocks, DRC (main
+deck), LVS, antennas, the grid and IR drop pass. Every pending row is in
+`signoff/pending` and below. The release goes on from the best routed
+database: pass-16e, pass-16's build with one more ECO round (`make eco-extra`, commit f19bf35, which gives those `A_CLK` pins a buffer of their own and repairs again with extracted parasitics, after which the 429 fF net passes too), printed **SIGNOFF PASS** (29 checks passed) with `signoff run --record`; setup +0.095 ns and hold +0.050 ns are unchanged. Pass-16e is not a clean-checkout run, and its `A_CLK` leads on the west strip fell to 0.24 to 0.26 ns (project's own check).
 
 ## Targets and results
 
-Figures come from run pass-13 (`runs/pass_11.rst`): sign-off's extracted
-timing with 5% OCV on pass-13's database, and the project's scripts on the
-same database with sign-off's extraction. Pass-13 is pass-12's routed database
-with a fourth ECO round from commit 86de422; pass-12 is pass-11's build with
-the third round of adfe970; pass-11 is `make signoff` from a fresh clone of
-0bc7064 whose ECO script was brought to 31db4da before routing.
+Figures come from run pass-16 (`runs/pass_16.rst`), `make signoff` from a fresh
+clone of bf7bd81: sign-off's extracted timing with 5% OCV, and the project's
+scripts on the same database with sign-off's extraction.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup WNS +0.032 ns (slow), +1.821 ns (typical), +2.427 ns (fast) in func; +0.093 ns (slow) in mbist | `signoff` slack, pass-13 |
-| hold | no negative slack | +0.109 ns (slow), +0.064 ns (typical), +0.035 ns (fast) at worst over the modes | `signoff` slack, pass-13 |
-| test modes | 25 MHz test clock | setup +2.749 ns (slow) in shift and capture | `signoff` slack, pass-12 |
-| flow against sign-off | within 20 ps on the 100 worst endpoints | 0.000 ns (pass-10 and pass-11) | `correlate`, `runs/correlation.rst` |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | 13 of 26 pins outside: 11 `A_BIST_CLK` pins at 0.304 to 0.412 ns, and the `A_CLK` pins of `wc_y0_b` and `wc_y0_f` at 0.620 and 0.615 ns (miss) | `clock_tree.tcl` |
-| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | at most 8; clock slew 138 ps; core tree 2.453 to 3.483 ns at the slow corner (spread 1.030 ns), fabric tree 1.418 to 1.929 ns; port skew passes for every clock | `clock_tree.tcl`, `signoff` clocks |
-| hold buffers | under 10% of cell area | 2.12% (1,782 delay cells), pass-12 | `hold_area.tcl` |
-| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch, every chain shifts without error through the final netlist, at zero delay and with the fast corner's delays (pass-13) | `make scan-shift`, `make scan-shift-fast` |
-| memory BIST | all 13 macros, status over TAP and AHB-Lite | status 0x8000 after 20,548 `clk_core` cycles on the final netlist; a faulty `hv` model reads 0xC400 | `make final-bist`, `make final-bist-fault` |
-| outline | 1.6:1 at 52%; die 4,175,000 to 4,345,000 um2 | core 2,572.32 x 1,606.50 um, 1.601:1; die 4,260,500 um2; 59.2% after routing | `floorplan_figures.tcl`, `signoff` goals |
-| routing | Metal1 to Metal5 | no global-route overflow, no router violations, no antenna violation | `signoff` routing and antenna |
-| DRC, LVS | clean | DRC 0 markers (main deck; extra rules not run); LVS pass, 12 of 12 | `signoff` drc and lvs |
-| static IR drop | 1.6% | 1.174% (VDD), 1.168% (VSS) at the six taps per rail | `signoff` ir |
-| BIST power drop | 2% | 1.408% on VDD, pass-12 | `ir_bist.tcl` |
-| electrical | Liberty and SDC limits, a buffer at each switching port | no slew, capacitance or fanout miss; every switching port has a buffer | `signoff` electrical |
+| core clock | 137 MHz (7.299 ns) | setup WNS +0.095 ns (slow), +1.792 ns (typical), +2.408 ns (fast) in func and mbist | `signoff` slack, pass-16 |
+| hold | no negative slack | +0.141 ns (slow), +0.090 ns (typical), +0.050 ns (fast), the worst over the four modes | `signoff` slack, pass-16 |
+| test modes | 25 MHz test clock | setup +2.782 ns (slow) in shift and capture | `signoff` slack, pass-16 |
+| flow against sign-off | within 20 ps on the 100 worst endpoints | largest difference 0.002 ns; 5 endpoints compared on sign-off's startpoint | `correlate`, `runs/correlation.rst` |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | `A_BIST_CLK` 0.492 to 0.566 ns; `A_CLK` 0.420 to 0.814 ns, three pins outside (`cq_0`, `cq_1`, `hv`; miss) | `clock_tree.tcl` |
+| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | clock slew and port skew pass; core tree 2.405 to 3.425 ns at the slow corner (spread 1.019 ns), fabric tree 1.406 to 1.874 ns | `clock_tree.tcl`, `signoff` clocks |
+| hold buffers | under 10% of cell area | 2.25% (1,897 delay cells, 30,966 um2) | `hold_area.tcl` |
+| scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch; every chain shifts without error through the final netlist, at zero delay and with the fast corner's delays | `make scan-shift`, `make scan-shift-fast` |
+| memory BIST | all 13 macros, status over TAP and AHB-Lite | status 0x8000 after 20,548 `clk_core` cycles on the final netlist; a faulty `hv` model is reported | `make final-bist`, `make final-bist-fault` |
+| outline | 1.6:1 at 52%; die 4,175,000 to 4,345,000 um2 | core 2,572.32 x 1,606.50 um, 1.601:1; die 4,260,500 um2; 59.3% after routing | `floorplan_figures.tcl`, `signoff` goals |
+| routing | Metal1 to Metal5 | no open, no router violation, no antenna violation | `signoff` routing and antenna |
+| DRC, LVS | clean | DRC 0 markers (main deck; extra rules below); LVS 12 of 12 | `signoff` drc and lvs |
+| static IR drop | 1.6% | 1.178% (VDD), 1.186% (VSS) at the six taps per rail | `signoff` ir |
+| BIST power drop | 2% | at most 1.408% (VDD, collar group 2) | `ir_bist.tcl` |
+| electrical | Liberty and SDC limits, a buffer at each switching port | miss: 5 `A_CLK` pins at 0.59 ns (typical, limit 0.476) and 0.49 ns (fast, limit 0.38); `fanout39422` at 429 fF, 14 pins at 2.77 ns (slow) | `signoff` electrical |
 | lanes | 11 to 16 | 11 | `rtl/rodna_pkg.sv` |
 | cycles per bidirectional macroblock | at most 560 | 504 | `signoff` bench |
 | macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | `signoff` |
-| cells | about 31,000 placed (plan) | 78,918 standard cells after routing | `signoff` placement |
-| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; 100% lines and branches (five points left out with reasons); 26 of 30 and 18 of 20 | `signoff` |
+| cells | about 31,000 placed (plan) | 79,079 standard cells after routing | `hold_area.tcl` |
+| testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | bench, coverage and mutants pass | `signoff` |
 | netlists | bench on synthesized and final netlists | pass | `signoff` gatesim |
 | equivalence, RTL match | proved | equiv and rtl pass | `signoff` |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-13; load and netlist checks pass, the agreement check fails on one of 2,488 figures at the slow corner (`trst_n` setup to `tck`, 6.2 ps against the 5 ps tolerance; miss); fast corner passes |  `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-16; load and netlist checks pass; the agreement check fails on one of 2,488 figures at the slow corner (`trst_n` setup to `tck`, +5.0 ps against the 5 ps tolerance; miss); fast corner passes | `make handoff` |
 
 ## Closed and open
 
@@ -68,38 +63,33 @@ Closed:
 - the testbench, coverage and mutants, in CI
 - the floorplan: banks that share write data share a channel, corridors inside
   the 1.6:1 outline, no routing overflow
-- the flow's timing agrees with sign-off's (`runs/correlation.rst`): the
-  estimates and the ECO now take sign-off's corner RC
-- sign-off on pass-13: setup at the slow corner (pass-10: -0.773 ns on 85 endpoints), slew and capacitance (133 and 73 pins), clock slew (344 ps, now 138 ps), the scan input port buffers, and hold, DRC, LVS, antennas, the grid and IR drop kept
+- the flow's timing agrees with sign-off's (`runs/correlation.rst`)
+- on a clean-checkout run (pass-16): setup and hold in every mode and corner,
+  clock slew and port skew (pass-15: 207 ps and 0.512 ns), routing and LVS
+  (pass-15's unrouted ECO net), DRC, antennas, the grid and IR drop
 - the test program data (chain order, TAP instruction table) and the
-  final-netlist scan shift and BIST simulations
+  final-netlist scan shift (zero delay and fast corner) and BIST simulations
 - the hand-off views (`make handoff`), with their load and netlist checks
 
 Open (each stands in `signoff/pending` or below):
-- pass-14, a clean-checkout `make signoff` of 1ee3b50 (`runs/pass_14.rst`),
-  printed SIGNOFF FAIL on clock slew alone: 156.7 ps against 150 ps on two
-  pass-through registers of `clknet_near_13`. Pass-15, a clean-checkout run
-  of 8a95548 with the SRAM gate branch, the hand-off and the scan fixes, has
-  no verdict yet. Release 1.0 is not made. The kit's extra DRC rules gave 0
-  markers on pass-14 (862 rules, 2 h 19 min).
-- the SRAM clock leads (project's own clock-tree check): 11 `A_BIST_CLK`
-  pins are 0.304 to 0.412 ns ahead at the slow corner, and two `A_CLK` pins
-  0.615 and 0.620 ns. The core tree now arrives
-  about 0.5 ns earlier than on pass-10, and the SRAM branch's repeaters leave
-  no trim in front of the clock gates for the ECO to remove. The fix is a
-  faster branch (stronger repeaters further apart, or the gates fed from the
-  strip buffer), which needs a run from the tree on
-- the timing model's agreement with the block's own STA (`handoff-agree`)
-  fails on pass-13 at the slow corner on one figure, `trst_n` setup to `tck`,
-  which differs by 6.2 ps against the 5 ps tolerance; every other input, hold
-  and clock-to-output figure is inside it (largest 1.3 ps hold, 13.5 ps
-  clock-to-output against its own tolerance)
+- electrical on pass-16 (pending row): the strips drive five `A_CLK` pins
+  with no cell of their own, so the strip wire's slew (about 0.6 ns at every
+  corner) reaches the pins, whose limit is 0.476 ns at the typical and 0.38 ns
+  at the fast corner; and a repair buffer of the third ECO round carries
+  429 fF. `make eco-extra` (one more ECO round on a finished build) gives such
+  pins a buffer of their own; on pass-16's build it cleared both (pass-16e, SIGNOFF PASS, not a clean-checkout run)
+- the SRAM clock leads (project's own check, pending row): three `A_CLK` pins
+  at 0.420, 0.425 and 0.814 ns. The ECO takes 0.11 ns for each delay cell,
+  but one in front of a pin on the strip costs about 0.2 ns, so the leads
+  swung between rounds. Every `A_BIST_CLK` lead is inside the window
+- release 1.0 is not signed off (above); the clean run that would sign it off
+  needs the `A_CLK` pins buffered in the tree step and the ECO's delay-cell
+  step measured, and is not made
 - the kit's extra DRC rules are left out of `make signoff` (`decks.extra_rules
   = false`, as at a release above 10,000 cells); `make extra-drc` ran them once,
-  on pass-14: 0 markers. Not run: the density rules (no metal fill)
-- release 1.0 is not made: it needs one `make signoff` from a clean checkout
-  of the closing commit, which pass-13 is not (it continues pass-11's build
-  through two later ECO rounds), and then `signoff run --release`
+  on pass-14's database: 0 markers in 2 h 19 min. They were not run on the
+  release database, for want of time in the session. Not run: the density
+  rules (no metal fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
   test plan
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
@@ -112,7 +102,9 @@ Open (each stands in `signoff/pending` or below):
   coordinates on the present die; the flow's hold repair at global routing
   stops on scan inputs that sign-off, one corner at a time, finds met; the
   timing model's derates are added to its arcs by script, since
-  `write_timing_model` ignores `set_timing_derate` (integration chapter)
+  `write_timing_model` ignores `set_timing_derate` (integration chapter); the
+  timing model's `trst_n` setup figure sits within about 1 ps of the
+  agreement tolerance (4.7 ps on pass-15, 6.2 ps on pass-13)
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
@@ -162,7 +154,8 @@ database, and ends with a count of passed and failed steps.
 Flow stages are keyed on the content of their inputs
 (`scripts/stage_stamps.tcl`), so a kept build folder reruns only what changed.
 Other targets: `make bench`, `make mutants`, `make coverage`, `make cases`
-(regenerates `tests/cases` from the model), `make tables`, the bad-input runs
+(regenerates `tests/cases` from the model), `make tables`, `eco-extra` (one more ECO round
+on a finished build, in `flow/`), the bad-input runs
 of the project's checks (`scan-shift-bad`, `tap-table-bad`, `final-bist-bad`,
 `scan-shift-fast-bad`, `handoff-bad`), and the flow's stages `synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` and `final`.
