@@ -151,7 +151,17 @@ touched, and the target now runs the final stage's steps alone. Sign-off
   PASS  electrical   37 of 37 items passed
   SIGNOFF PASS rodna_dcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with the same setup (+0.095 ns) and hold (+0.050 ns) as pass-16. The new
+with the same setup (+0.095 ns) and hold (+0.050 ns) as pass-16.
+``signoff run signoff/rodna_dcd.toml --release --out build/signoff/release``
+on pass-16e printed::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rodna_dcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` on pass-16e built every view; handoff-load and
+handoff-netlist pass, and handoff-agree fails on the same one figure as on
+pass-16 (``trst_n`` setup at the slow corner, model 1.4912 ns against
+1.4862 ns, +5.0 ps). The new
 buffers took the west strip's ``A_CLK`` leads down to 0.238 to 0.261 ns;
 the leads after the round are 0.238 to 0.667 ns for ``A_CLK`` and 0.489 to
 0.566 ns for ``A_BIST_CLK`` (flow's measure, slow corner). The project's

@@ -20,7 +20,7 @@ SRAM `A_CLK` pins at the typical and fast corners, and one repair buffer at
 four modes at the slow, typical and fast corners, and clocks, DRC (main
 deck), LVS, antennas, the grid and IR drop pass. Every pending row is in
 `signoff/pending` and below. The release goes on from the best routed
-database: pass-16e, pass-16's build with one more ECO round (`make eco-extra`, commit f19bf35, which gives those `A_CLK` pins a buffer of their own and repairs again with extracted parasitics, after which the 429 fF net passes too), printed **SIGNOFF PASS** (29 checks passed) with `signoff run --record`; setup +0.095 ns and hold +0.050 ns are unchanged. Pass-16e is not a clean-checkout run, and its `A_CLK` leads on the west strip fell to 0.24 to 0.26 ns (project's own check).
+database: pass-16e, pass-16's build with one more ECO round (`make eco-extra`, commit f19bf35, which gives those `A_CLK` pins a buffer of their own and repairs again with extracted parasitics, after which the 429 fF net passes too), printed **SIGNOFF PASS** (29 checks passed) with `signoff run --record`, and `signoff run --release` on it printed **SIGNOFF PASS** (30 passed, the record check included); setup +0.095 ns and hold +0.050 ns are unchanged. Its hand-off views are built (`make handoff`); their agreement check misses on the one `trst_n` figure, as on pass-16. Pass-16e is not a clean-checkout run, and its `A_CLK` leads on the west strip fell to 0.24 to 0.26 ns (project's own check).
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ scripts on the same database with sign-off's extraction.
 | testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | bench, coverage and mutants pass | `signoff` |
 | netlists | bench on synthesized and final netlists | pass | `signoff` gatesim |
 | equivalence, RTL match | proved | equiv and rtl pass | `signoff` |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-16; load and netlist checks pass; the agreement check fails on one of 2,488 figures at the slow corner (`trst_n` setup to `tck`, +5.0 ps against the 5 ps tolerance; miss); fast corner passes | `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-16 and on pass-16e; load and netlist checks pass on both; the agreement check fails on one of 2,488 figures at the slow corner (`trst_n` setup to `tck`, +5.0 ps against the 5 ps tolerance; miss); fast corner passes | `make handoff` |
 
 ## Closed and open
 
