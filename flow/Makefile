@@ -49,13 +49,19 @@ route: grt
 	$(ORFS) route
 	$(STAMPS) record $(WORK)
 
-# the ECO's third round starts from the fill stage's database, kept aside once
+# the ECO's third round starts from the fill stage's database, kept aside once;
+# the fourth repairs, with extracted parasitics, what the third timed by
+# estimate (pass-16), and runs again whenever the third does
 final: route
 	$(STAMPS) check $(WORK)
 	test -e $(RESULTS)/5_route_eco_3.done || { \
+	  rm -f $(RESULTS)/5_route_eco_4.done && \
 	  { test -e $(RESULTS)/5_route_pre_eco.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; } && \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_final_round.tcl RUN_LOG_NAME_STEM=5_route_eco_3 && \
 	  test -e $(RESULTS)/5_route_eco_3.done; }
+	test -e $(RESULTS)/5_route_eco_4.done || { \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extra_round.tcl RUN_LOG_NAME_STEM=5_route_eco_4 ECO_MARK=5_route_eco_4 && \
+	  test -e $(RESULTS)/5_route_eco_4.done; }
 	$(ORFS) finish
 	$(STAMPS) record $(WORK)
 
@@ -71,7 +77,7 @@ timing:
 # steps alone (ORFS's own targets judge by date and would rebuild every stage)
 eco-extra:
 	test -e $(RESULTS)/5_route_eco_extra.done || { \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extra_round.tcl RUN_LOG_NAME_STEM=5_route_eco_extra && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extra_round.tcl RUN_LOG_NAME_STEM=5_route_eco_extra ECO_MARK=5_route_eco_extra && \
 	  test -e $(RESULTS)/5_route_eco_extra.done; }
 	$(ORFS) do-finish do-gds
 
