@@ -372,7 +372,7 @@ figures.
        Metal1 to TopMetal2
    * - Liberty
      - timing model of the block at the slow and the fast corner, written from
-       the func constraints without the clock ports' driving cell
+       the func constraints without the input ports' driving cells
    * - netlist
      - the final Verilog netlist, with scan chains, lockup latches, clock trees
        and hold buffers
@@ -459,16 +459,19 @@ session of its own that loads one corner alone: the corner's libraries as
 ``flow/config.mk`` gives them (``sg13g2_stdcell_slow_1p08V_125C`` and the
 SRAMs' ``*_slow_1p08V_125C``, or ``sg13g2_stdcell_fast_1p32V_m40C`` and the
 SRAMs' ``*_fast_1p32V_m55C``), the final database, that corner's SPEF and the
-mode's SDC without the clock ports' driving cell
+mode's SDC without the input ports' driving cells
 (``model/rodna_dcd.<mode>.model.sdc``), with propagated clocks and sign-off's
-analysis settings. No timing is updated ahead of the model: the timer would
+analysis settings. ``write_timing_model`` counts a driving cell into the arcs
+of its port, a clock port's into every arc, where the chip's STA then adds
+the chip's own driver into the pin's capacitance a second time, so the
+model's inputs are ideal. No timing is updated ahead of the model: the timer would
 keep each net's reduced load with the SDC's 20 fF port load in it, and the
 model would add the load again.
 
 For an input, the model's setup is the largest ``D - L + m`` and its hold the
 largest ``L - D + m`` over the paths from the port to the registers of one
-clock, with ``D`` the data's arrival at the register (the ``sg13g2_buf_4``
-driver of the port included), ``L`` the clock's latency from its port and
+clock, with ``D`` the data's arrival at the register from the ideal port
+(the chip's driver is the chip's STA's, into the pin's capacitance), ``L`` the clock's latency from its port and
 ``m`` the register's setup or hold time; for an output, the clock-to-output is
 the arrival after the clock edge at the port's 20 fF. Clock uncertainty and the
 port budgets are the chip's and are not in the model.

@@ -5,7 +5,7 @@
 # write_timing_model gives it: model/rodna_dcd_<mode>_<corner>.raw.lib, which
 # handoff_patch.tcl derates into lib/. The session loads that corner alone (with
 # several, the fast model would carry the slow corner's clock-to-output), the
-# mode's SDC without the clock ports' driving cell, the corner's SPEF,
+# mode's SDC without the input ports' driving cells, the corner's SPEF,
 # propagated clocks and the SDC's derates, with sign-off's analysis settings.
 
 source [file join [file dirname [info script]] handoff_common.tcl]

@@ -3,7 +3,7 @@
 #     openroad -exit -no_init -no_splash scripts/handoff_ports.tcl
 # The block's own STA at its ports, as handoff_sta.tcl defines it: the final
 # database, the corner's Liberty and SPEF from the hand-off folder, and the
-# mode's model SDC (without the clock ports' driving cell) with its port
+# mode's model SDC (without the input ports' driving cells) with its port
 # budgets left out, since each port is launched here at its clock's edge.
 # Writes HANDOFF_PORTS, a TSV, with the SDC's derates in its head.
 

@@ -4,8 +4,8 @@
 # and variables, from the project's root, with propagated clocks on the final
 # database and its extraction) and writes what the timer holds:
 #   sdc/rodna_dcd.<mode>.sdc          the mode's constraints, resolved
-#   model/rodna_dcd.<mode>.model.sdc  the same without the clock ports' driving
-#                                     cell, for the timing model
+#   model/rodna_dcd.<mode>.model.sdc  the same without the input ports' driving
+#                                     cells, for the timing model
 # Both corners are loaded, so that each port budget refers to the register
 # nearest the mean clock arrival at every corner, and one file serves both.
 
@@ -107,7 +107,9 @@ proc ::handoff::main {} {
   puts $handle [join [concat $head $lines] \n]
   close $handle
 
-  # the timing model counts a clock port's driving cell into every arc
+  # the timing model counts a clock port's driving cell into every arc, and
+  # an input's driving cell into that input's arcs, where the chip's own
+  # driver then counts a second time: the model is written from ideal inputs
   set kept {}
   set dropped {}
   foreach line $lines {
@@ -115,18 +117,21 @@ proc ::handoff::main {} {
       if {![regexp {^set_driving_cell .* \[get_ports \{([^{} ]+)\}\]$} $line -> port]} {
         ::handoff::fail "cannot read the driving cell line: $line"
       }
-      if {$port in $clock_ports} {
-        lappend dropped $port
-        continue
-      }
+      lappend dropped $port
+      continue
     }
     lappend kept $line
   }
+  foreach port $clock_ports {
+    if {$port ni $dropped} {
+      ::handoff::fail "the clock port $port has no driving cell to leave out"
+    }
+  }
   set model [::handoff::out model rodna_dcd.$mode.model.sdc]
   set handle [open $model w]
-  puts $handle [join [concat $head [list "# without the driving cell of the clock ports [join $clock_ports {, }]"] $kept] \n]
+  puts $handle [join [concat $head [list "# without the input ports' driving cells (clock ports [join $clock_ports {, }] among them)"] $kept] \n]
   close $handle
-  ::handoff::say "clock ports [join $clock_ports {, }]; driving cell left out on [join [lsort $dropped] {, }]"
+  ::handoff::say "clock ports [join $clock_ports {, }]; driving cell left out on [llength $dropped] input ports"
   ::handoff::say "wrote $sdc"
   ::handoff::say "wrote $model"
   ::handoff::finish PASS

@@ -6,7 +6,7 @@
 # c's own registers capturing:
 #   setup = max over paths of  D - L + m   (late data, early capture clock)
 #   hold  = max over paths of  L - D + m   (early data, late capture clock)
-# where D is the data arrival at the register (the port's driver included), L
+# where D is the data arrival at the register (from the ideal port), L
 # the capture clock's latency from the clock port and m the library's check
 # time. These are the values that write_timing_model writes as setup_* and
 # hold_* constraints. For an output o: the latest (and the earliest) arrival at
