@@ -100,7 +100,16 @@ proc ::handoff::sta::measure_inputs {clocks inputs} {
       foreach rf {rise fall} {
         set searches [expr {$both ? [list -rise_to [get_clocks $name] -fall_to [get_clocks $name]] : [list -to [get_clocks $name]]}]
         foreach {to target} $searches {
-          foreach end [find_timing_paths -${rf}_from $input $to $target -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+          set ends [find_timing_paths -${rf}_from $input $to $target -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+          # Under a maximum delay that ignores clock latency (trst_n) the slack
+          # leaves the capture clock's latency out, so the worst-slack endpoint
+          # need not have the largest D - L + m: every endpoint is measured
+          # (pass-17: u_tap.state[5] has the worst slack, u_tap.state[4] the
+          # largest setup, 5.0 ps above it, as write_timing_model gives it).
+          if {[llength [lmap end $ends { expr {[$end is_path_delay] ? $end : [continue]} }]]} {
+            set ends [find_timing_paths -${rf}_from $input $to $target -path_delay min_max -group_path_count 100000 -endpoint_path_count 1]
+          }
+          foreach end $ends {
             if {![$end is_check] && ![$end is_path_delay] && ![$end is_gated_clock]} continue
             if {[$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne $name} continue
             set capture [edge [[$end target_clk_edge] transition]]
