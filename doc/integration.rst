@@ -314,16 +314,15 @@ the BIST run length, one line a row, with fields separated by spaces.
 ``make final-bist`` replays the steps of this file on the final netlist, so
 the sequence that the test program uses is the one that has been simulated.
 
-Not signed off
---------------
+Open items at release 1.0
+-------------------------
 
-Release 1.0 is commit bf7bd81. Its clean-checkout run, pass-16, fails sign-off
-on electrical alone: slew on five SRAM ``A_CLK`` pins at the typical and fast
-corners, and one overloaded repair buffer. The hand-off views come from
-pass-16e, pass-16's routed database with one more ECO round (``make
-eco-extra``), on which sign-off passes; pass-16e is not a clean-checkout run.
-The items below are open, and the chip must allow for them until a later run
-clears them.
+Release 1.0 is commit 652bdaa. Its clean-checkout run, pass-17, is signed
+off: sign-off printed SIGNOFF PASS on the routed database, and again under
+``--release``. The hand-off views come from pass-17's database, built by
+``make handoff`` at 5542974, where all their checks pass. The items
+below are open in the project's own checks; the chip must allow for them
+until a later run clears them.
 
 .. list-table::
    :header-rows: 1
@@ -331,26 +330,18 @@ clears them.
    * - item
      - state
      - meaning for the chip
-   * - clean-checkout sign-off
-     - pass-16 (release commit bf7bd81): SIGNOFF FAIL on electrical;
-       pass-16e (the hand-off database): SIGNOFF PASS
-     - none, if the chip takes pass-16e's views
    * - SRAM clock leads (the project's own clock-tree check)
-     - on pass-16e the ``A_CLK`` pins of ``wc_c_b``, ``wc_c_f``, ``wc_y0_b``
-       and ``wc_y0_f`` are reached only 0.24 to 0.26 ns ahead of the
-       registers at the slow corner, and several others up to 0.667 ns,
-       against 0.45 to 0.6 ns; every ``A_BIST_CLK`` pin is inside
+     - on pass-17 the ``A_CLK`` pins of ``wc_y0_b`` and ``wc_y0_f`` are
+       reached 0.615 and 0.619 ns ahead of the registers at the slow corner,
+       and the ``A_BIST_CLK`` pins of ``wc_c_f``, ``wc_c_b``, ``wc_y0_b`` and
+       ``wc_y0_f`` 0.373 to 0.430 ns ahead, against 0.45 to 0.6 ns; the
+       other 20 pins are inside
      - none at the ports. Setup and hold at the macros, BIST paths included,
        pass sign-off
-   * - timing model against the block's STA (``handoff-agree``)
-     - at the slow corner the ``trst_n`` setup to ``tck`` differs by about
-       5 ps (4.7 to 6.2 ps over the runs), at the 5 ps tolerance; every
-       other figure, and the fast corner, agree
-     - the TAP reset's release has 47 ns of recovery slack, so a few ps of
-       model error there does not matter at the chip
-   * - physical checks not run
-     - the kit's extra DRC rules on the release database (run once, on
-       pass-14's: 0 markers), and its density rules (no metal fill yet)
+   * - physical checks
+     - the kit's extra DRC rules on pass-17's database: started, not ended after
+       2 h 49 min, no verdict; on pass-16e: 0 markers. Density rules not run
+       (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Hand-off views
@@ -557,10 +548,13 @@ views, since it times the block's own database.
    value without derates in place of the worst value without derates, which
    differs where derating reorders a port's paths. On pass-13 the hold
    figures agree to 0.0 ps with the worst values and to 1.3 ps without them.
-   One figure is off in the raw model itself: ``write_timing_model`` gives
-   the ``trst_n`` recovery to ``tck``, constrained by the SDC's 50 ns maximum
-   delay, as 1.3761 ns without derates where the block's STA finds 1.3699 ns
-   on the same path, so the derated model is 6.2 ps pessimistic there. For an
+   An input under a maximum delay that ignores clock latency (``trst_n``,
+   50 ns to its TAP registers' recovery checks) is measured at every endpoint:
+   its slack leaves the capture clock's latency out, so the endpoint with the
+   worst slack need not have the largest ``D - L + m``. Measured at the
+   worst-slack endpoint alone (``u_tap.state[5]``, 1.3557 ns without
+   derates), the block's figure sat 5.0 ps under the model's 1.3607 ns, which
+   is ``u_tap.state[4]``'s (4.7 to 6.2 ps over pass-13 to pass-17). For an
    output, ``write_timing_model`` builds the table from the port driver's
    delay into a lumped load, so it sees the chip's load at the driver, where
    the block's STA sees it behind the port net's resistance: the model reads

@@ -70,3 +70,17 @@ endpoint::
 
   correlate: 100 worst endpoints at the slow corner, largest difference 0.438 ns, 100 over 0.020 ns, 0 not in sign-off's tables, 3 compared on sign-off's startpoint
   correlate: FAIL
+
+Pass-17
+-------
+
+On pass-17's database (clean-checkout run of 652bdaa, release 1.0) the check
+passes; the worst endpoints, flow against sign-off's func and mbist modes::
+
+  endpoint                                                          flow      func     mbist difference
+  u_pred_array.g_lane[4].u_lane.product[24]$_DFF_P_/D              0.086     0.086     0.086     0.000
+  os_0.u_macro/A_ADDR[1]                                           0.166     0.166         -     0.000
+  u_window_cache.head[14]$_DFF_P_/D                                0.199     0.199     0.199    -0.000
+  u_ahb_regs.hrdata[4]$_SDFF_PN0_/D                                0.364     0.363     0.363     0.002
+  correlate: 100 worst endpoints at the slow corner, largest difference 0.002 ns, 0 over 0.020 ns, 0 not in sign-off's tables, 5 compared on sign-off's startpoint
+  correlate: PASS

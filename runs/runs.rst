@@ -197,7 +197,7 @@ Runs
      - 79,042
      - 1.373
    * - pass-16
-     - bf7bd81, clean checkout (release 1.0)
+     - bf7bd81, clean checkout (first release candidate)
      - GDS, ``make signoff`` and ``--release`` (SIGNOFF FAIL: electrical)
      - +0.095 (extracted, sign-off)
      - 0
@@ -216,6 +216,16 @@ Runs
      - 0 (deck and router)
      - 79,085
      - 1.374
+   * - pass-17
+     - 652bdaa, clean checkout (release 1.0)
+     - GDS, ``make signoff`` and ``--release`` (SIGNOFF PASS)
+     - +0.086 (extracted, sign-off)
+     - 0
+     - +0.050 (worst over the corners)
+     - 0
+     - 0 (deck and router)
+     - 79,100
+     - 1.374
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -225,5 +235,5 @@ figures with 5% OCV and hold is given at the slow and fast corners. Records: ``p
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
 recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 ``pass_11.rst`` (pass-12 and pass-13 are recorded there too), ``pass_14.rst``
-(pass-15 too), ``pass_16.rst`` (pass-16e too), and
+(pass-15 too), ``pass_16.rst`` (pass-16e too), ``pass_17.rst``, and
 ``correlation.rst``.

@@ -9,50 +9,57 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-16](runs/pass_16_layout.png)
+![layout of pass-17](runs/pass_17_layout.png)
 
-**Release 1.0 is commit bf7bd81, and it is not signed off.** Its
-clean-checkout `make signoff` (run pass-16, `runs/pass_16.rst`) printed
-**SIGNOFF FAIL** with 28 checks passed and one failed, electrical: slew on five
-SRAM `A_CLK` pins at the typical and fast corners, and one repair buffer at
-429 fF with 2.77 ns of slew on 14 flops. `signoff run signoff/rodna_dcd.toml
---release` on the same build printed **SIGNOFF FAIL** as well (29 passed, the record check included; failed: electrical). Setup and hold are met in all
-four modes at the slow, typical and fast corners, and clocks, DRC (main
-deck), LVS, antennas, the grid and IR drop pass. Every pending row is in
-`signoff/pending` and below. The release goes on from the best routed
-database: pass-16e, pass-16's build with one more ECO round (`make eco-extra`, commit f19bf35, which gives those `A_CLK` pins a buffer of their own and repairs again with extracted parasitics, after which the 429 fF net passes too), printed **SIGNOFF PASS** (29 checks passed) with `signoff run --record`, and `signoff run --release` on it printed **SIGNOFF PASS** (30 passed, the record check included); setup +0.095 ns and hold +0.050 ns are unchanged. Its hand-off views are built (`make handoff`); their agreement check misses on the one `trst_n` figure, as on pass-16. Pass-16e is not a clean-checkout run, and its `A_CLK` leads on the west strip fell to 0.24 to 0.26 ns (project's own check).
+**Release 1.0 is commit 652bdaa, and it is signed off.** Its clean-checkout
+`make signoff` (run pass-17, `runs/pass_17.rst`) printed **SIGNOFF PASS**
+with 29 checks passed, and `signoff run signoff/rodna_dcd.toml --release` on
+the same build printed **SIGNOFF PASS** with 30 passed, the record check
+included. Setup and hold are met in all four modes at the slow, typical and
+fast corners, and electrical limits, clocks, DRC (main deck), LVS, antennas,
+the grid and IR drop pass. The project's own checks pass but for one, with
+its row in `signoff/pending` and below: six SRAM clock leads lie outside the
+0.45 to 0.6 ns window (clock tree). The hand-off views of the release database
+were built at 652bdaa within `make signoff`, where their agreement check
+missed on one figure, and again at 5542974, whose port measure takes
+every endpoint of a maximum-delay input: every check passes. The kit's extra DRC rules,
+which sign-off leaves out above 10,000 cells, were started on the release database by `make extra-drc` at 23:50, beside
+the other steps; after 2 h 49 min one of their decks had not ended when these
+records were written, so they have no verdict on it. On pass-16e, an earlier
+routed database of the same floorplan and placement, they passed with 0 markers in
+2 h 47 min. The kit's density rules are not run (no metal fill).
 
 ## Targets and results
 
-Figures come from run pass-16 (`runs/pass_16.rst`), `make signoff` from a fresh
-clone of bf7bd81: sign-off's extracted timing with 5% OCV, and the project's
+Figures come from run pass-17 (`runs/pass_17.rst`), `make signoff` from a fresh
+clone of 652bdaa: sign-off's extracted timing with 5% OCV, and the project's
 scripts on the same database with sign-off's extraction.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup WNS +0.095 ns (slow), +1.792 ns (typical), +2.408 ns (fast) in func and mbist | `signoff` slack, pass-16 |
-| hold | no negative slack | +0.141 ns (slow), +0.090 ns (typical), +0.050 ns (fast), the worst over the four modes | `signoff` slack, pass-16 |
-| test modes | 25 MHz test clock | setup +2.782 ns (slow) in shift and capture | `signoff` slack, pass-16 |
+| core clock | 137 MHz (7.299 ns) | setup WNS +0.086 ns (slow), +1.793 ns (typical), +2.409 ns (fast) in func and mbist | `signoff` slack, pass-17 |
+| hold | no negative slack | +0.106 ns (slow), +0.091 ns (typical), +0.050 ns (fast), the worst over the four modes | `signoff` slack, pass-17 |
+| test modes | 25 MHz test clock | setup +2.782 ns (slow) in shift and capture | `signoff` slack, pass-17 |
 | flow against sign-off | within 20 ps on the 100 worst endpoints | largest difference 0.002 ns; 5 endpoints compared on sign-off's startpoint | `correlate`, `runs/correlation.rst` |
-| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | `A_BIST_CLK` 0.492 to 0.566 ns; `A_CLK` 0.420 to 0.814 ns, three pins outside (`cq_0`, `cq_1`, `hv`; miss) | `clock_tree.tcl` |
-| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | clock slew and port skew pass; core tree 2.405 to 3.425 ns at the slow corner (spread 1.019 ns), fabric tree 1.406 to 1.874 ns | `clock_tree.tcl`, `signoff` clocks |
-| hold buffers | under 10% of cell area | 2.25% (1,897 delay cells, 30,966 um2) | `hold_area.tcl` |
+| SRAM clock lead | 0.45 to 0.6 ns at the slow corner | `A_CLK` 0.473 to 0.619 ns, two pins over (`wc_y0_b` 0.615, `wc_y0_f` 0.619); `A_BIST_CLK` 0.373 to 0.579 ns, four pins under (`wc_c_f` 0.373, `wc_c_b` 0.377, `wc_y0_b` 0.429, `wc_y0_f` 0.430); miss | `clock_tree.tcl` |
+| clock tree | at most 8 sinks a driver; clock slew 150 ps (typical) | clock slew 125.9 ps and port skew pass; core tree 2.406 to 3.407 ns at the slow corner (spread 1.001 ns), fabric tree 1.407 to 1.878 ns | `clock_tree.tcl`, `signoff` clocks |
+| hold buffers | under 10% of cell area | 2.27% (1,914 delay cells, 31,244 um2) | `hold_area.tcl` |
 | scan | 8 chains within 1%, lockup latch between trees | seven chains of 1,290 flops and one of 1,283 (0.54% apart), one lockup latch; every chain shifts without error through the final netlist, at zero delay and with the fast corner's delays | `make scan-shift`, `make scan-shift-fast` |
 | memory BIST | all 13 macros, status over TAP and AHB-Lite | status 0x8000 after 20,548 `clk_core` cycles on the final netlist; a faulty `hv` model is reported | `make final-bist`, `make final-bist-fault` |
 | outline | 1.6:1 at 52%; die 4,175,000 to 4,345,000 um2 | core 2,572.32 x 1,606.50 um, 1.601:1; die 4,260,500 um2; 59.3% after routing | `floorplan_figures.tcl`, `signoff` goals |
 | routing | Metal1 to Metal5 | no open, no router violation, no antenna violation | `signoff` routing and antenna |
-| DRC, LVS | clean | DRC 0 markers (main deck; extra rules below); LVS 12 of 12 | `signoff` drc and lvs |
+| DRC, LVS | clean | DRC 0 markers (main deck; extra rules below, no verdict on pass-17); LVS 12 of 12 | `signoff` drc and lvs |
 | static IR drop | 1.6% | 1.178% (VDD), 1.186% (VSS) at the six taps per rail | `signoff` ir |
 | BIST power drop | 2% | at most 1.408% (VDD, collar group 2) | `ir_bist.tcl` |
-| electrical | Liberty and SDC limits, a buffer at each switching port | miss: 5 `A_CLK` pins at 0.59 ns (typical, limit 0.476) and 0.49 ns (fast, limit 0.38); `fanout39422` at 429 fF, 14 pins at 2.77 ns (slow) | `signoff` electrical |
+| electrical | Liberty and SDC limits, a buffer at each switching port | 37 of 37 items pass at the three corners | `signoff` electrical |
 | lanes | 11 to 16 | 11 | `rtl/rodna_pkg.sv` |
 | cycles per bidirectional macroblock | at most 560 | 504 | `signoff` bench |
 | macro area | at least 1,078,000 um2 | 1,078,332 um2 (13 macros) | `signoff` |
-| cells | about 31,000 placed (plan) | 79,079 standard cells after routing | `hold_area.tcl` |
+| cells | about 31,000 placed (plan) | 79,100 standard cells after routing | `hold_area.tcl` |
 | testbench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | bench, coverage and mutants pass | `signoff` |
 | netlists | bench on synthesized and final netlists | pass | `signoff` gatesim |
 | equivalence, RTL match | proved | equiv and rtl pass | `signoff` |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-16 and on pass-16e; load and netlist checks pass on both; the agreement check fails on one of 2,488 figures at the slow corner (`trst_n` setup to `tck`, +5.0 ps against the 5 ps tolerance; miss); fast corner passes | `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, each checked | views built on pass-17 at 5542974: load, agreement (setup and hold within 0.0 ps, clock-to-output within the net's allowance) and netlist checks pass at both corners; within `make signoff` at 652bdaa the agreement check had missed on `trst_n` (+5.0 ps), since the block's own measure took the worst-slack endpoint of a maximum-delay input | `make handoff` |
 
 ## Closed and open
 
@@ -64,32 +71,29 @@ Closed:
 - the floorplan: banks that share write data share a channel, corridors inside
   the 1.6:1 outline, no routing overflow
 - the flow's timing agrees with sign-off's (`runs/correlation.rst`)
-- on a clean-checkout run (pass-16): setup and hold in every mode and corner,
-  clock slew and port skew (pass-15: 207 ps and 0.512 ns), routing and LVS
-  (pass-15's unrouted ECO net), DRC, antennas, the grid and IR drop
+- sign-off: SIGNOFF PASS on a clean-checkout run (pass-17, 652bdaa), and
+  under `--release` on the same build; setup and hold in every mode and
+  corner, electrical limits (pass-16: five `A_CLK` pins and one 429 fF net),
+  clocks, routing, LVS, DRC, antennas, the grid and IR drop
 - the test program data (chain order, TAP instruction table) and the
   final-netlist scan shift (zero delay and fast corner) and BIST simulations
-- the hand-off views (`make handoff`), with their load and netlist checks
+- the hand-off views (`make handoff`), with their load, agreement and netlist
+  checks, on the release database
 
 Open (each stands in `signoff/pending` or below):
-- electrical on pass-16 (pending row): the strips drive five `A_CLK` pins
-  with no cell of their own, so the strip wire's slew (about 0.6 ns at every
-  corner) reaches the pins, whose limit is 0.476 ns at the typical and 0.38 ns
-  at the fast corner; and a repair buffer of the third ECO round carries
-  429 fF. `make eco-extra` (one more ECO round on a finished build) gives such
-  pins a buffer of their own; on pass-16's build it cleared both (pass-16e, SIGNOFF PASS, not a clean-checkout run)
-- the SRAM clock leads (project's own check, pending row): three `A_CLK` pins
-  at 0.420, 0.425 and 0.814 ns. The ECO takes 0.11 ns for each delay cell,
-  but one in front of a pin on the strip costs about 0.2 ns, so the leads
-  swung between rounds. Every `A_BIST_CLK` lead is inside the window
-- release 1.0 is not signed off (above); the clean run that would sign it off
-  needs the `A_CLK` pins buffered in the tree step and the ECO's delay-cell
-  step measured, and is not made
-- the kit's extra DRC rules are left out of `make signoff` (`decks.extra_rules
-  = false`, as at a release above 10,000 cells); `make extra-drc` ran them once,
-  on pass-14's database: 0 markers in 2 h 19 min. They were not run on the
-  release database, for want of time in the session. Not run: the density
-  rules (no metal fill)
+- the SRAM clock leads (project's own check, pending row): on pass-17 two
+  `A_CLK` pins at 0.615 and 0.619 ns and four `A_BIST_CLK` pins at 0.373 to
+  0.430 ns, against 0.45 to 0.6 ns; the other 20 are inside. The ECO counts
+  0.11 ns for each delay cell in front of a pin, where pass-16's rounds
+  measured 0.17 to 0.25 ns, so its rounds overshoot (`runs/pass_17.rst`).
+  Sign-off's setup and hold at the macros pass
+- the kit's extra DRC rules on the release database: `make extra-drc` was
+  started on pass-17's database and had not ended after 2 h 49 min (one deck
+  of the latch-up and maximal set still running), so there is no verdict; on
+  pass-16e they passed with 0 markers in 2 h 47 min (10,026 s), and on
+  pass-14 in 2 h 19 min. `make signoff` leaves them out (`decks.extra_rules
+  = false`, as at a release above 10,000 cells). Not run: the density rules
+  (no metal fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
   test plan
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
@@ -102,9 +106,7 @@ Open (each stands in `signoff/pending` or below):
   coordinates on the present die; the flow's hold repair at global routing
   stops on scan inputs that sign-off, one corner at a time, finds met; the
   timing model's derates are added to its arcs by script, since
-  `write_timing_model` ignores `set_timing_derate` (integration chapter); the
-  timing model's `trst_n` setup figure sits within about 1 ps of the
-  agreement tolerance (4.7 ps on pass-15, 6.2 ps on pass-13)
+  `write_timing_model` ignores `set_timing_derate` (integration chapter)
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
@@ -129,9 +131,10 @@ database, and ends with a count of passed and failed steps.
 
 - `make final`: the flow, whose routing stage ends with two rounds of timing
   ECO on the extracted routed database (`flow/eco.tcl`, the first in a session
-  of its own, `flow/eco_round.tcl`, the second as the fill step's hook), and a
-  third round on the filled database ahead of the final stage
-  (`flow/eco_final_round.tcl`)
+  of its own, `flow/eco_round.tcl`, the second as the fill step's hook), a
+  third round on the filled database (`flow/eco_final_round.tcl`) and a fourth
+  on the third's output with the SRAM branch's trims kept
+  (`flow/eco_extra_round.tcl`), ahead of the final stage
 - `signoff run signoff/rodna_dcd.toml --record` into `build/signoff/rodna_dcd`
 - `make scan-shift` (every chain through the final netlist, and the chain order
   file `build/scan/chain_order.txt`), `make tap-table` (the TAP instruction
