@@ -367,22 +367,94 @@ two gates with one enable, one for its registers and one for the macro's
 ``A_BIST_CLK``, so that the macro's BIST clock can lead the registers that
 drive its BIST inputs.
 
-Every SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is reached 0.45 to 0.6 ns
-ahead of the registers at the slow corner. The read gains that much, and the
-macro inputs need far less hold repair. Macro input setup is negative in the
-kit's Liberty (about -0.9 ns on ``A_DIN``), so the input paths can spare it.
-The tree builder never sees the SRAM clock pins. After the tree they hang on a
-branch of their own from the core clock multiplexer: a root buffer and a
-repeater every 400 um to each strip. There two strip buffers stand side by
-side. One drives the macros' ``A_CLK`` pins, the other the collars' macro
-clock gates, both directly: with a buffer ahead of each ``A_CLK`` pin (run
-pass-15), the west strip's ``A_CLK`` leads ended at 0.38 ns with every trim
-taken off, 0.14 ns below its gates. Buffers are then added in front of a strip
-buffer and in front of single pins until each lead is within 0.04 ns of
-0.525 ns, as the project's clock-tree check measures it at the slow corner.
-Routing takes 0.2 to 0.4 ns off the leads, so the timing ECO measures them
-again on the extracted database and removes or adds those buffers until each
-lead is within 0.05 ns of 0.525 ns.
+Skew and insertion. At the slow corner, with the extracted layout and the
+derates off, every register's clock arrival lies within 5% of its clock's
+period of every other register's on the same tree, registers behind clock
+gates and the rest alike: 0.365 ns on the core tree (7.299 ns) and 0.50 ns on
+the fabric tree (10 ns). No register of the core tree is clocked later than
+3.407 ns, release 1.0's latest. No useful skew is used: no group of registers
+is aimed early or late. The test clock drives both trees in the scan modes;
+delay cells ahead of the fabric multiplexer's test input keep the two trees'
+mean arrivals within 0.3 ns of each other there. The project's clock-tree
+check (``scripts/clock_tree.tcl``) measures all of these.
+
+The macro stacks shape the trees. The SRAMs stand in two stacks, west and
+east, macros of up to 785 um by 119 um with rows of cells in the gaps between
+them. No routing layer crosses a macro upright: its obstructions cover Metal1
+to Metal4, and TopMetal1 carries no signal. A clock wire from one gap to
+another therefore runs round the stack's end. On release 1.0 the tree
+builder's H-tree joined buffers in different gaps of the west stack with
+segments of about 240 um, which global routing took round the stack at 0.27
+to 0.36 ns each where placement had estimated 0.02 ns; that was the late tail
+of the core tree after routing (registers at 2.4 to 3.4 ns at sign-off, where
+the tree stage had them within 0.44 ns). So, before the tree is built:
+
+- every sink of a tree's multiplexer output that lies in a gap moves to a
+  net of its own for that gap, driven by an ``sg13g2_buf_16``
+  at the stack's inner edge (the side that faces the die's centre) in the
+  gap; the tree builder then builds each gap's tree along its gap and reaches
+  the gap's buffer from outside the stack;
+- an ``sg13g2_buf_16`` beside each clock port drives the run to the
+  multiplexers, and each multiplexer stands at the middle of its sinks' spread,
+  where the tree builder puts the root of its tree (release 1.0's core
+  multiplexer stood beside the ports and drove 1,116 um to the root);
+- the tree builder's dummy loads are off. Its latency balance stays: it
+  builds the clock gates' and gaps' branches as a tree of their own,
+  shallower than the registers' tree, and puts chains of up to twelve
+  ``sg13g2_buf_16`` delay buffers ahead of them, timed without the subtrees
+  below the gates. Without it every sink hangs at the same depth, and the
+  registers below gates and gap buffers came out up to 1.9 ns after the rest.
+
+After the tree, registers more than 100 um from a trunk buffer get a buffer
+of their own at their centre (at most eight registers spanning at most 60 um;
+pass-15's one group of five over 240 um gave 207 ps of clock slew at the
+typical corner), and drivers over eight sinks are split. Then
+``flow/clock_balance.tcl``, in a session of its own that times the trees as
+the clock-tree check does (slow corner, functional mode, placement
+parasitics, derates off):
+
+- gives every driver that clocks registers alone the smallest of
+  ``sg13g2_buf_4``, ``_8`` and ``_16`` whose output slew stays within 0.15 ns
+  (about 90 ps at the typical corner, against the 150 ps limit); the tree
+  builder gives every leaf an ``sg13g2_buf_16``, 16 fF of input that its
+  driver switches every cycle;
+- takes out the tree builder's delay buffers where every register below
+  one lies later than the tree's 80th percentile, a buffer for each 0.1 ns of
+  the excess, in up to four rounds with the tree timed again;
+- delays each subtree at its input until its latest register meets the tree's
+  latest, from the root down, so that one delay serves every register below
+  it. A delay is a chain of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``
+  and ``sg13g2_buf_2`` cells that always ends in an ``sg13g2_buf_2``, so that
+  the pin it drives sees a sharp edge; delay cells that drove an
+  ``sg13g2_buf_16`` input directly made that stage up to 0.2 ns slower than
+  their own delay. A chain never exceeds what the subtree needs, so that the
+  three rounds, each with the cells' delays measured again in place, close in
+  from below.
+
+SRAM clock pins. Every SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is
+reached 0.45 to 0.6 ns ahead of the core registers' mean arrival at the slow
+corner. The read gains that much, and the macro inputs need far less hold
+repair. Macro input setup is negative in the kit's Liberty (about -0.9 ns on
+``A_DIN``), so the input paths can spare it. The tree builder never sees the
+SRAM clock pins. After the tree they hang on a branch of their own from the
+core clock multiplexer, drawn round the stacks: a root buffer, a trunk with an
+``sg13g2_buf_16`` every 200 um (as the core tree's trunks have them, so that
+routing changes the branch's stages as it changes the registers') to the
+stack's inner edge, two side buffers there (one for the ``A_CLK`` pins, one
+for the collars' macro clock gates, whose ``A_BIST_CLK`` output comes a gate
+later), and from each side buffer, up and down the inner edge, one buffer of
+its kind in each gap that holds macro pins, which drives the gap's pins along
+the gap. Wires over 250 um get repeaters. No wire of the branch crosses a
+macro: release 1.0's strip buffers stood at the middle of each stack and drove
+every pin of the stack across the macros, and routing took 0.2 to 0.4 ns off
+the leads that the tree stage had set. ``flow/clock_balance.tcl`` then delays
+each pin to 0.525 ns ahead of the core registers' mean, as the clock-tree
+check measures it, and single ``sg13g2_buf_2`` trims take any lead still more
+than 0.04 ns off the aim. The timing ECO measures the leads again with the
+extracted layout and, for a pin more than 0.05 ns off the aim, moves the cell
+that drives that pin alone one place along ``sg13g2_dlygate4sd3_1``,
+``_sd2_1``, ``_sd1_1``, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``; it adds no
+delay cell.
 
 The figures below are the kit's Liberty values at the smallest slew and load,
 which is the short side for hold. The clock-path OCV term assumes about 1 ns of
@@ -420,12 +492,7 @@ every 100 um, pass-10's core tree took 20 ``sg13g2_buf_16`` stages (3.6 ns at
 the slow corner), and the 5% clock derate on the stages that launch and
 capture do not share cost about 0.2 ns of setup. A ``sg13g2_buf_16`` drives
 200 um of clock wire (about 35 fF at max RC) well inside the 150 ps clock-slew
-limit. A trunk buffer never clocks a register more than 100 um away: such
-registers get a buffer of their own at their centre, since pass-10's fabric
-trunk buffers drove pass-through registers in the bus channels at 344 ps of
-clock slew. A group spans at most 60 um and holds at most eight registers:
-pass-15's one group of five over 240 um gave 207 ps of clock slew at the
-typical corner.
+limit.
 
 Timing closure
 --------------

@@ -17,8 +17,19 @@ export CTS_BUF_DISTANCE = 200
 # and 1,103 hold buffers at the tree in place of 1,577 (pass-8's placement,
 # through global routing).
 # CTS_ARGS replaces the flags above, so they are repeated here
+# The tree builder's dummy loads (398 cells on release 1.0, a quarter of them
+# sg13g2_buf_16) balance its own estimate of load and toggle every cycle; the
+# balance after the tree (flow/clock_balance.tcl) does without them. Its
+# latency balance stays: it builds the clock gates' and gaps' branches as a
+# tree of their own, shallower than the registers' tree, and puts chains of
+# sg13g2_buf_16 delay buffers ahead of them (up to twelve in a row), timed
+# without the subtrees below the gates; flow/clock_balance.tcl takes out those
+# buffers where every register below them comes out late. Without it
+# (-no_insertion_delay) every sink hangs at the same depth, and the registers
+# below gates and gap buffers came out up to 1.9 ns after the rest (a trial of
+# the tree stage on pass-17's placement).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_obstruction_aware
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_obstruction_aware -dont_use_dummy_load
 # the SRAM clock pins leave the tree before it is built and get an early branch after it
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -57,43 +57,6 @@ proc measure_leads {} {
   return $leads
 }
 
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
-proc delay_pin {iterm stem} {
-  set block [ord::get_db_block]
-  set index 0
-  while {[$block findNet ${stem}_$index] ne "NULL" || [$block findInst ${stem}_${index}_buffer] ne "NULL"} {
-    incr index
-  }
-  set name ${stem}_$index
-  set input [$iterm getNet]
-  set delayed [odb::dbNet_create $block $name]
-  $delayed setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $delayed
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
-  lassign [$iterm getAvgXY] found x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $delayed
-}
-
-proc trims {pattern} {
-  return [lsort [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match $pattern [$inst getName]] ? $inst : [continue]}
-  }]]
-}
-
 # Weak drivers of long routed nets: repair cannot buffer some of these nets
 # (RSZ-0075: pass-9's worst path, an o21ai_1 and a nand3_1 driving 234 and
 # 208 fF at 3.5 and 3.2 ns of slew) and has no larger size of those gates, so
@@ -178,19 +141,34 @@ foreach net [$block getNets] {
 
 extract
 report_slack before
-# The SRAM clock branch was trimmed to its lead with placement parasitics,
-# and extraction takes 0.2 to 0.4 ns off the leads. Trim buffers (0.11 ns
-# each at the slow corner) come off a branch by its latest pin's shortfall,
-# then single pins are trimmed to the aim.
+# The SRAM clock leads were set at the tree stage with placement parasitics
+# on a branch whose wires cross no macro; they are measured again here with
+# the extraction, and a pin off the aim takes one fine step below.
 set aim $::env(SRAM_CLOCK_LEAD)
-set step 0.11
 set leads [measure_leads]
-# a macro's side as the tree step chose it, by its A_CLK pin against the die's centre
-set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set leads_off 0
 dict for {macro pins} $leads {
   puts [format "eco: %s lead A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
-  lassign [[[$block findInst $macro.u_macro] findITerm A_CLK] getAvgXY] found x y
-  dict lappend sides [expr {$x < $die_center ? "west" : "east"}] $macro
+  foreach pin {clock gate} {
+    if {abs([dict get $pins $pin] - $aim) > 0.075} {
+      incr leads_off
+    }
+  }
+}
+# ECO_SKIP_CLEAN=1 (the final stage's third and fourth rounds): a round whose
+# extraction finds no setup or hold miss, no slew or capacitance miss and
+# every SRAM lead inside the specification's window makes no edit, and says so
+if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco: extracted, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d SRAM leads outside the window" \
+    $setup $hold $slews $caps $leads_off]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $leads_off == 0} {
+    puts "eco: nothing to repair, no edit made"
+    return
+  }
 }
 # Global routing's incremental mode starts ahead of the first edit, so that
 # the router sees every net that the ECO creates: started after the trims on
@@ -200,49 +178,50 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
-set removed 0
 set added 0
-# ECO_SRAM_TRIMS=0 leaves the branch's trims as they are (a round on a
-# database whose leads an earlier run has already set)
+# ECO_SRAM_TRIMS=0 leaves the branch as it is (a round on a database whose
+# leads an earlier round has already measured). Otherwise a pin whose lead is
+# more than 0.05 ns off the aim takes one fine step: the cell that drives it
+# alone (the last cell of its delay chain, set at the tree stage) moves one
+# place along the ladder below, later for a lead too large and earlier for
+# one too small. A pin with no cell of its own is left as it is and listed.
+set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 if {![info exists ::env(ECO_SRAM_TRIMS)] || $::env(ECO_SRAM_TRIMS)} {
-dict for {side macros} $sides {
-  foreach pin {clock gate} {
-    # A branch (a side's strip buffer for its A_CLK pins, or for its gates)
-    # rises until its latest pin is inside the window; earlier pins then get
-    # their own delay, since a pin can always be delayed but rises only by
-    # removing delay in front of it (pass-10's A_BIST_CLK pins had none).
-    set values [lmap macro $macros {dict get $leads $macro $pin}]
-    set shortfall [expr {$aim - 0.05 - [tcl::mathfunc::min {*}$values]}]
-    set chain [trims [expr {$pin eq "clock" ? "sram_clock_${side}_trim_*_buffer" : "sram_clock_${side}_gate_trim_*_buffer"}]]
-    set count [expr {min([llength $chain], max(0, int(ceil($shortfall / $step))))}]
-    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-      remove_buffer $inst
-    }
-    incr removed $count
-    foreach macro $macros {
-      set lead [expr {[dict get $leads $macro $pin] + $count * $step}]
-      set name sram_clock_${macro}_u_macro_${pin}
-      if {$lead > $aim + 0.05} {
-        set iterm [[$block findInst $macro.u_macro] findITerm A_CLK]
-        if {$pin eq "gate"} {
-          set iterm [[$block findInst $macro\_collar.u_macro_clock_gate.u_cell] findITerm CLK]
-        }
-        for {set i 0} {$i < round(($lead - $aim) / $step)} {incr i} {
-          delay_pin $iterm ${name}_eco
-          incr added
-        }
-      } elseif {$lead < $aim - 0.05} {
-        # the flow's trims and an earlier round's own delay cells alike
-        set chain [trims ${name}_*_buffer]
-        set count_pin [expr {min([llength $chain], round(($aim - $lead) / $step))}]
-        foreach inst [lrange $chain 0 [expr {$count_pin - 1}]] {
-          remove_buffer $inst
-        }
-        incr removed $count_pin
+  dict for {macro pins} $leads {
+    foreach pin {clock gate} {
+      set lead [dict get $leads $macro $pin]
+      if {abs($lead - $aim) <= 0.05} continue
+      set iterm [[$block findInst $macro.u_macro] findITerm A_CLK]
+      if {$pin eq "gate"} {
+        set iterm [[$block findInst $macro\_collar.u_macro_clock_gate.u_cell] findITerm CLK]
       }
+      set net [$iterm getNet]
+      set driver ""
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } elseif {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          incr loads
+        }
+      }
+      set place [expr {$driver eq "" ? -1 : [lsearch $ladder [[$driver getMaster] getName]]}]
+      if {$loads != 1 || $place < 0} {
+        puts [format "eco: %s %s lead %.3f ns, no cell of its own to step" $macro $pin $lead]
+        continue
+      }
+      # a lead too large wants the pin later: a slower cell, earlier in the ladder
+      set next [expr {$lead > $aim ? $place - 1 : $place + 1}]
+      if {$next < 0 || $next >= [llength $ladder]} {
+        puts [format "eco: %s %s lead %.3f ns, %s is at the ladder's end" $macro $pin $lead [$driver getName]]
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+      puts [format "eco: %s %s lead %.3f ns, %s from %s to %s" $macro $pin $lead [$driver getName] \
+        [lindex $ladder $place] [lindex $ladder $next]]
+      incr added
     }
   }
-}
 }
 # An A_CLK pin that hangs on the strip without a cell of its own sees the
 # strip's wire slew at every corner, against the SRAM's limit of 0.595 ns
@@ -284,7 +263,7 @@ global_connect
 foreach inst $kept {
   $inst setDoNotTouch true
 }
-puts "eco: SRAM clock branch, $removed trim buffers removed, $added added"
+puts "eco: SRAM clock branch, $added pins stepped"
 
 # Weak gates on long routed nets, by their extracted slew at the slow corner,
 # take a strong buffer before repair: IHP has no larger o21ai, nand3 or nand4,

@@ -9,6 +9,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 remove_fillers
 set ::env(ECO_SRAM_TRIMS) 0
+# a round that finds nothing to repair makes no edit
+set ::env(ECO_SKIP_CLEAN) 1
 source [file join [file dirname [info script]] eco.tcl]
 
 filler_placement $::env(FILL_CELLS)

@@ -1,170 +1,7 @@
-uplevel #0 {source /opt/signoff/sdc.tcl}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc add_buffer {master name location input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation {*}[lmap value $location {expr {round($value)}}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  return $inst
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-
-# The tree builder places the first buffer below a clock gate where the
-# gate's sinks centre, which can fall inside a macro, and legalizing then
-# moves it out across the macro (wc_c_b_collar on pass-6: 132 um, so the
-# gate's single-strength output drove 234 fF and clocked the collar 1.1 ns
-# late). Each gate's lone buffer goes back beside the gate.
-set pulled 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set output [$inst findITerm GCLK]
-  set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match clkbuf_* [$buffer getName]]} continue
-  lassign [$inst getLocation] x y
-  lassign [$buffer getLocation] bx by
-  if {abs($bx - $x) + abs($by - $y) > 20 * $dbu} {
-    $buffer setLocation $x $y
-    incr pulled
-  }
-}
-
-# Where an H-tree level's branch segments come out shorter than the buffer
-# distance, the tree builder leaves that level unbuffered, so one buffer
-# drives every leaf buffer below it (16 under
-# u_pred_array.g_vbuf[1].g_group[1].group_clk on pass-6), over the kit's
-# fanout limit of 8. Such a driver's loads are split by position, along the
-# longer side of their spread, into groups of at most eight, each behind a new
-# buffer at its loads' centre.
-set wide {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver ne "" && [llength $loads] > 8 && [string match clkbuf_* [[$driver getInst] getName]]} {
-    lappend wide [list $net $driver $loads]
-  }
-}
-set split 0
-foreach entry $wide {
-  lassign $entry net driver loads
-  set points [lmap iterm $loads {list $iterm {*}[pin_location $iterm]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set groups [expr {([llength $points] + 7) / 8}]
-  set size [expr {([llength $points] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $points]} {incr first $size} {
-    set group [lrange $points $first [expr {$first + $size - 1}]]
-    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]]] / [llength $group])}]
-    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]]] / [llength $group])}]
-    set output [clock_net clknet_split_$split]
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    add_buffer sg13g2_buf_16 clkbuf_split_$split [list $x $y] $net $output
-    incr split
-  }
-}
-puts "clock tree: [llength $wide] drivers over 8 sinks split behind $split buffers"
-
-# Trunk buffers of an H-tree level also clock registers that stand far from
-# them: on pass-10 the fabric tree's level-4 buffers drove pass-through
-# registers in the bus channels up to 400 um away, at 344 ps of clock slew.
-# Registers over 100 um from their driver get a buffer at their own centre,
-# in groups of at most eight that span at most 60 um: pass-15 put five
-# registers spread over 240 um behind one buffer (clknet_near_13), whose
-# wire gave u_passthru.west_stage[91] 207 ps of clock slew at the typical
-# corner and an arrival 0.51 ns after the fabric ports' mean.
-proc clusters {points limit} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] < 2 || ([llength $points] <= 8 && max($span_x, $span_y) <= $limit)} {
-    return [list $points]
-  }
-  # split at the widest gap along the longer side
-  set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set cut 0
-  set widest -1
-  for {set i 0} {$i < [llength $points] - 1} {incr i} {
-    set gap [expr {[lindex $points $i+1 $axis] - [lindex $points $i $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  return [concat [clusters [lrange $points 0 $cut] $limit] [clusters [lrange $points $cut+1 end] $limit]]
-}
-
-set near 0
-set near_groups {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set far_loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] ||
-      [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
-  lassign [pin_location $driver] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || [string match clkbuf_* [[$iterm getInst] getName]]} continue
-    lassign [pin_location $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
-      lappend far_loads [list $iterm $x $y]
-    }
-  }
-  if {![llength $far_loads]} continue
-  lappend near_groups [list $net $far_loads]
-}
-foreach entry $near_groups {
-  lassign $entry net far_loads
-  foreach group [clusters $far_loads [expr {60 * $dbu}]] {
-    set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
-    set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
-    set output [clock_net clknet_near_$near]
-    foreach load $group {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    add_buffer sg13g2_buf_8 clkbuf_near_$near [list $x $y] $net $output
-    incr near
-  }
-}
-puts "clock tree: [llength $near_groups] drivers with far registers, $near groups of those registers behind a buffer at their centre"
-detailed_placement
-puts "clock gates: $pulled first buffers moved beside their gates"
+# the tree builder's tree is edited first (flow/clock_tree_edits.tcl): gates' first
+# buffers, drivers over eight sinks, far registers, long clock wires, leaf
+# sizes and the balance of every register group
+source [file join $::env(RODNA_ROOT) flow clock_tree_edits.tcl]
 
 # the macros with their two clock pins: A_CLK, and the CLK of the gate that drives A_BIST_CLK
 set root_net ""
@@ -196,39 +33,57 @@ if {![string match u_core_clock_mux?u_cell [$root_driver getName]]} {
   error "sram clocks: [$root_net getName] is not the core clock multiplexer's output"
 }
 
-# early branch: a root buffer beside the multiplexer, a trunk with a repeater
-# every 400 um to each side's strip of macros, and there two strip buffers:
-# one driving the A_CLK pins and one the macros' clock gates, whose
-# A_BIST_CLK output comes a gate later. On pass-13, with every trim buffer
-# taken off, the A_CLK leads were 0.47 to 0.62 ns and the A_BIST_CLK leads
-# 0.30 to 0.41 ns, behind one per-macro buffer (0.3 ns at the slow corner,
-# from the strip's slew) and then the gate (0.2 ns): a branch that can only
-# be delayed had no way up. Pass-15 fed the gates from their own strip buffer
-# but kept a per-macro buffer ahead of each A_CLK pin, and the west strip's
-# A_CLK leads ended at 0.38 ns with all of the side's trims taken off, where
-# its gates, a buffer shallower, ended at 0.51 to 0.53 ns. Both strips now
-# drive their pins directly (A_CLK is 3.8 fF), and trims set both.
+# Early branch, drawn round the macro stacks, whose gaps hold every macro's
+# clock pins (each SRAM's pins face a gap, and its collar's macro clock gate
+# stands beside its A_BIST_CLK pin): a root buffer beside the multiplexer, a
+# trunk with an sg13g2_buf_16 every 200 um (as the core tree's trunks have
+# them) to the stack's inner edge at the height of its middle gap, and there
+# two side buffers, one for the A_CLK pins and one for the macros' clock
+# gates, whose A_BIST_CLK output comes a gate later. Each side buffer drives,
+# up and down the stack's inner edge, one buffer of its kind in each gap that
+# holds macro pins, and that buffer drives the gap's pins along the gap. No
+# wire of the branch crosses a macro: release 1.0's strip buffers stood at the
+# middle of each stack and drove every pin of the stack over the macros,
+# which routing had to go round, and routing took 0.2 to 0.4 ns off the leads
+# that the tree stage had set. Wires over 250 um get repeaters, and
+# flow/clock_balance.tcl (STEP=srams) then delays each pin to its lead.
+set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set sram_root_net [clock_net sram_clock_root]
 set root_location [$root_driver getLocation]
 add_buffer sg13g2_buf_16 sram_clock_root_buffer $root_location $root_net $sram_root_net
-set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-dict for {name pins} $::sram_macros {
-  lassign [pin_location [dict get $pins clock]] x y
-  dict lappend sides [expr {$x < $die_center ? "west" : "east"}] $name
-}
-set spacing [expr {400 * $dbu}]
-dict for {side names} $sides {
-  set xs {}
-  set ys {}
-  foreach name $names {
-    lassign [pin_location [dict get $::sram_macros $name clock]] x y
-    lappend xs $x
-    lappend ys $y
+# the gaps of flow/pre_cts.tcl ({x0 y0 x1 y1 inner_edge}), in which each pin lies
+proc pin_gap {iterm} {
+  lassign [pin_location $iterm] x y
+  for {set g 0} {$g < [llength $::clock_gaps]} {incr g} {
+    lassign [lindex $::clock_gaps $g] gx0 gy0 gx1 gy1
+    if {$x >= $gx0 - 5000 && $x <= $gx1 + 5000 && $y >= $gy0 - 5000 && $y <= $gy1 + 5000} {
+      return $g
+    }
   }
-  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  error "sram clocks: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies in no gap between macros"
+}
+set spacing [expr {200 * $dbu}]
+set sides [dict create]
+dict for {name pins} $::sram_macros {
+  set g [pin_gap [dict get $pins clock]]
+  set edge [lindex $::clock_gaps $g 4]
+  dict lappend sides [expr {$edge < $die_center ? "west" : "east"}] $name
+}
+dict for {side names} $sides {
+  set gap_list {}
+  foreach name $names {
+    foreach pin {clock gate} {
+      set g [pin_gap [dict get $::sram_macros $name $pin]]
+      if {$g ni $gap_list} {
+        lappend gap_list $g
+      }
+    }
+  }
+  set heights [lsort -real [lmap g $gap_list {expr {([lindex $::clock_gaps $g 1] + [lindex $::clock_gaps $g 3]) / 2.0}}]]
+  set center_y [lindex $heights [expr {[llength $heights] / 2}]]
+  set center_x [lindex $::clock_gaps [lindex $gap_list 0] 4]
 
-  # repeaters down from the root, then across to the strip
+  # repeaters down from the root, then across to the stack's inner edge
   lassign $root_location root_x root_y
   set corners [list [list $root_x $root_y] [list $root_x $center_y] [list $center_x $center_y]]
   set input $sram_root_net
@@ -242,24 +97,41 @@ dict for {side names} $sides {
       set share [expr {double($i) / ($count + 1)}]
       set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
       set output [clock_net sram_clock_${side}_trunk_$stage]
-      add_buffer sg13g2_buf_8 sram_clock_${side}_trunk_${stage}_buffer $location $input $output
+      add_buffer sg13g2_buf_16 sram_clock_${side}_trunk_${stage}_buffer $location $input $output
       set input $output
       incr stage
     }
   }
-  set side_net [clock_net sram_clock_$side]
-  set side_buffer($side,clock) [add_buffer sg13g2_buf_16 sram_clock_${side}_buffer [list $center_x $center_y] $input $side_net]
-  set gate_net [clock_net sram_clock_${side}_gate]
-  set side_buffer($side,gate) [add_buffer sg13g2_buf_16 sram_clock_${side}_gate_buffer [list $center_x $center_y] $input $gate_net]
-  foreach name $names {
-    set pins [dict get $::sram_macros $name]
-    [dict get $pins clock] connect $side_net
-    [dict get $pins gate] connect $gate_net
+  set side_nets {}
+  foreach pin {clock gate} {
+    set suffix [expr {$pin eq "clock" ? "" : "_gate"}]
+    set side_net [clock_net sram_clock_${side}$suffix]
+    set side_buffer($side,$pin) [add_buffer sg13g2_buf_16 sram_clock_${side}${suffix}_buffer [list $center_x $center_y] $input $side_net]
+    lappend side_nets $side_net
+    foreach g $gap_list {
+      set gap_net [clock_net sram_clock_${side}${suffix}_gap_$g]
+      set gap_y [expr {([lindex $::clock_gaps $g 1] + [lindex $::clock_gaps $g 3]) / 2}]
+      add_buffer sg13g2_buf_8 sram_clock_${side}${suffix}_gap_${g}_buffer [list [lindex $::clock_gaps $g 4] $gap_y] $side_net $gap_net
+      lappend side_nets $gap_net
+      foreach name $names {
+        set iterm [dict get $::sram_macros $name $pin]
+        if {[pin_gap $iterm] == $g} {
+          $iterm connect $gap_net
+        }
+      }
+    }
   }
+  # the side buffers' runs up and down the edge, and the gaps' runs along
+  # the gap, through repeaters where they are over 250 um
+  repeat_long_wires $side_nets
 }
 global_connect
 
-# Each pin's lead over the registers' mean arrival is brought to the aim with
+# Each pin's lead over the core registers' mean arrival is set by delay
+# chains, measured as the project's clock-tree check measures the leads
+clock_balance srams
+
+# Any lead still outside the aim by more than 0.04 ns is brought to it with
 # buffers: first in front of a side's buffer while every pin of that side is
 # early, then in front of single pins. The leads are measured by the
 # project's clock-tree check in a session of its own, at the slow corner in
@@ -401,6 +273,10 @@ foreach inst $::clock_muxes {
 
 # constraints again with the tree built, then timing repair at both corners
 # (at global level, since the flow sources this file inside a procedure)
+# TREE_STAGE_ONLY stops here, for trials of the tree alone
+if {[info exists ::env(TREE_STAGE_ONLY)]} {
+  return
+}
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(RODNA_SDC)]
 estimate_parasitics -placement

@@ -145,7 +145,7 @@ proc walk_tree {tree root_pin} {
       set cell [get_cells -of_objects $load]
       set master [get_property $cell ref_name]
       set pin [get_property $load lib_pin_name]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         incr info(buffers)
         lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
       } elseif {[regexp {^sg13g2_s?lgcp} $master] && $pin eq "CLK"} {
@@ -155,7 +155,7 @@ proc walk_tree {tree root_pin} {
         lappend info(registers) $load
       } elseif {[string match RM_IHPSG13_* $master] && $pin in {A_CLK A_BIST_CLK}} {
         lappend info(srams) $load
-      } elseif {[string match sg13g2_dl* $master]} {
+      } elseif {[string match sg13g2_dll* $master]} {
         incr info(latches)
       } else {
         incr info(other)
@@ -204,6 +204,18 @@ foreach {tree mux} {core u_core_clock_mux fabric u_fab_clock_mux} {
   dict set register_mean $tree [mean $arrivals]
   puts [format "  insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
     $lowest [dict get $register_mean $tree] $highest [expr {$highest - $lowest}]]
+  # the specification's limits (clock trees), at the slow corner: every
+  # register within 5% of its clock's period of every other, gated or not,
+  # and the core tree no later than release 1.0's latest register
+  if {$mode eq "func" && $corner eq "slow"} {
+    set limit [dict get {core 0.365 fabric 0.500} $tree]
+    if {$highest - $lowest > $limit} {
+      fail [format "%s tree skew %.3f ns, over %.3f ns" $tree [expr {$highest - $lowest}] $limit]
+    }
+    if {$tree eq "core" && $highest > 3.407} {
+      fail [format "core tree latest register %.3f ns, after 3.407 ns" $highest]
+    }
+  }
 }
 
 # SRAM clock leads over the mean register arrival of their own tree

@@ -33,6 +33,8 @@ set cells 0
 set hold_area 0.0
 set hold_count 0
 set by_master [dict create]
+set clock_delay_cells 0
+set clock_delay_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -42,7 +44,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   incr cells
 
-  # the resizer names its hold buffers holdN, and no RTL instance is a delay cell
+  # the resizer names its hold buffers holdN, and no RTL instance is a delay
+  # cell; delay cells that drive a clock net are the clock trees' balance
+  # (flow/clock_balance.tcl) and are counted apart
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$output_net ne "" && [$output_net getSigType] eq "CLOCK"} {
+    if {[string match sg13g2_dlygate* $name]} {
+      incr clock_delay_cells
+      set clock_delay_area [expr {$clock_delay_area + $area}]
+    }
+    continue
+  }
   if {[regexp {^hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* $name]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
@@ -58,6 +75,7 @@ foreach master [lsort [dict keys $by_master]] {
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "hold buffers %d, %.0f um2" $hold_count $hold_area]
+puts [format "clock-tree delay cells %d, %.0f um2 (not hold buffers)" $clock_delay_cells $clock_delay_area]
 puts [format "standard cells %d, %.0f um2" $cells $cell_area]
 puts [format "hold share %.2f%% (limit %.2f%%)" $share $limit]
 if {$share > $limit} {

@@ -21,10 +21,10 @@ set stages {
   synth 1_synth.odb {clock_period.txt 1_*} {rtl *.sv constraints * flow {config.mk keep_registers.tcl}}
   floorplan 2_floorplan.odb {2_*} {flow {rc.tcl core_size.tcl geometry.tcl tracks.tcl fastroute.tcl preserve.tcl pins.tcl macros.tcl rows.tcl scan.tcl pdn.tcl taps.tcl}}
   place 3_place.odb {3_*} {flow {place.mk stitch.tcl ties.tcl repair.tcl repair_design.tcl}}
-  cts 4_cts.odb {4_*} {flow {cts.mk pre_cts.tcl post_cts.tcl} scripts {clock_tree.tcl}}
+  cts 4_cts.odb {4_*} {flow {cts.mk pre_cts.tcl post_cts.tcl clock_tree_edits.tcl clock_balance.tcl} scripts {clock_tree.tcl}}
   grt 5_1_grt.odb {5_1_* route.guide} {flow {route.mk pre_global_route.tcl macro_antennas.tcl}}
   route 5_route.odb {5_2_* 5_3_* 5_route*} {flow {eco.tcl eco_round.tcl repair_design.tcl unrouted.tcl}}
-  final 6_final.odb {6_* 5_route_eco_3.done} {flow {eco_final_round.tcl}}
+  final 6_final.odb {6_* 5_route_eco_3.done} {flow {eco_final_round.tcl eco_extra_round.tcl}}
 }
 
 # content and the path below the project's root, so that a key holds in any
