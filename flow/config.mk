@@ -25,12 +25,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SKIP_REPORT_METRICS = 1
 # glibc's maths library picks its exp, log, pow, sin and atan by the host's
 # processor: with FMA and AVX2 usable it takes variants whose last bit can
-# differ from the plain x86-64 ones (on this project's build machine, 200,000
-# such calls summed to different bits with FMA and AVX2 masked off). Every
-# stage that sums such values (placement's density and wire-length models,
-# delay calculation, extraction) then differs between machines. The tunable
-# masks both features in every tool that the flow starts, so that a run repeats
-# on any x86-64 host at the same thread count.
+# differ from the plain x86-64 ones (on the build machine, 200,000 such calls
+# summed to other bits with FMA and AVX2 masked off). The tunable masks both
+# features in every tool that the flow starts, so that no stage's result
+# depends on whether a host has them. Synthesis to global placement gave the
+# same databases, byte for byte, with and without the mask (pass-18 against
+# the rebuild of release 1.0); runs/pass_18.rst says what the mask does to the
+# timing ECO.
 export GLIBC_TUNABLES = glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4
 # estimates with sign-off's corner scaling of capacitance and the cut resistances
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
