@@ -156,7 +156,8 @@ dict for {macro pins} $leads {
   }
 }
 # ECO_SKIP_CLEAN=1 (the final stage's third and fourth rounds): a round whose
-# extraction finds no setup or hold miss, no slew or capacitance miss and
+# extraction finds setup of at least ECO_SETUP_TARGET, hold of at least
+# ECO_HOLD_MARGIN (to the picosecond), no slew or capacitance miss and
 # every SRAM lead inside the specification's window makes no edit, and says so
 if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
   set setup [sta::worst_slack -max]
@@ -165,7 +166,8 @@ if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
   set caps [sta::max_capacitance_violation_count]
   puts [format "eco: extracted, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d SRAM leads outside the window" \
     $setup $hold $slews $caps $leads_off]
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $leads_off == 0} {
+  if {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= $::env(ECO_HOLD_MARGIN) - 0.001 &&
+      $slews == 0 && $caps == 0 && $leads_off == 0} {
     puts "eco: nothing to repair, no edit made"
     return
   }
@@ -303,7 +305,36 @@ dict for {name driver} $drivers {
   incr sized
 }
 puts "eco: $sized drivers of macro inputs made stronger"
-repair_timing -setup -verbose
+
+# A macro output over its capacitance limit in this extraction gets a buffer of
+# its own at the pin. On pass-18 cq_0's A_DOUT[27] drove 220 um of wire to a
+# repair buffer that placement had put beyond the next macro column: 66.41 fF
+# against the macro's 64 fF at the slow corner, which repair_design, timing
+# the net by its own estimate, did not see in three rounds.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+set over {}
+foreach line [split $report \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    lappend over $name
+  }
+}
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if {[get_full_name $pin] ni $over} continue
+    set index 0
+    while {[$block findInst eco_macro_output_${index}_buffer] ne "NULL"} {
+      incr index
+    }
+    incr buffered [isolate_driver $pin eco_macro_output_$index]
+    puts "eco: [get_full_name $pin] over its capacitance limit, buffered at the pin"
+  }
+}
+puts "eco: $buffered macro outputs buffered at the pin"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
 

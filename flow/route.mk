@@ -13,3 +13,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # timing ECO on the routed database with extracted parasitics, before the fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
+# Setup is repaired to this margin, and a round on a database with at least
+# ECO_SETUP_TARGET of setup (and hold at ECO_HOLD_MARGIN) makes no edit. The
+# specification asks for 1% of the period at the slow corner (0.073 ns), so
+# that a run on another machine stays positive: release 1.0's rounds repaired
+# to zero and ended at +0.086 ns, where a run of the same commit on a second
+# machine ended at +0.016 ns. The ECO's extraction read within 2 ps of
+# sign-off's on release 1.0 (the project's correlation check).
+export ECO_SETUP_MARGIN = 0.08
+export ECO_SETUP_TARGET = 0.075
