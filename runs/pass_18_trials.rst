@@ -1,9 +1,11 @@
 Release 1.1 trials: where the core tree's late tail came from, and the tree that replaced it
 ===========================================================================================
 
-These trials decided the clock trees of release 1.1 (run pass-18). Each
-started from one placement, release 1.0's ``3_place.odb`` rebuilt on this
-machine from 91230f0 (run pass-17r below), ran the tree step alone at four
+These trials decided the clock trees of release 1.1. Trials t0 to t16
+started from one placement, release 1.0's ``3_place.odb`` rebuilt from
+91230f0 (run pass-17r below); t17 started from pass-18's ``3_place.odb``,
+which is the same placement (synthesis to global placement gave the same
+databases, byte for byte). Each ran the tree step alone at four
 threads (the tree builder, ``flow/post_cts.tcl`` up to its timing repair,
 ``TREE_STAGE_ONLY=1``), and was read with ``scripts/clock_arrivals.tcl``:
 slow corner, functional mode, derates off, first with placement parasitics
@@ -65,6 +67,9 @@ t14         t15, late subtrees moved one level up the tree              latest 3
 t16         t10, multiplexers at their sinks' middle, ``sg13g2_buf_4``  before 2.409 to 3.159,        3.065 to 3.665 (0.600),
             leaves, gates not split by gap (pass-18's tree)             balanced 3.044 to 3.211       p5 to p95 3.129 to 3.296,
                                                                         (0.167)                       ungated 0.273
+t17         t16, each clock gate whose registers lie in more than one   before 2.592 to 3.315,        3.150 to 3.413 (0.263),
+            gap (or in a gap and outside) copied for each further       balanced 3.080 to 3.267       p5 to p95 3.221 to 3.352,
+            group (pass-19's tree)                                      (0.187)                       ungated 0.247, gated 0.230
 ==========  ==========================================================  ============================  ============================
 
 What each showed:
@@ -92,3 +97,12 @@ What each showed:
   the 194 registers below ``u_pred_array.u_residual_gate``, which lie in three
   gaps of the east stack, and whose gate's own tree joins those gaps across
   the macros. That is the one place where the tree still crosses a macro.
+- Copying such gates (t17: ten copies, the residual gate's two far groups
+  of 41 and 70 registers, three lane gates' groups of 5 to 16 registers in a
+  gap, and five collar gates' groups of 3 to 13 registers outside their gap)
+  keeps every gate's tree inside one gap or outside the stacks. At global
+  routing the core tree spans 0.263 ns, the residual gate's far copy is at
+  3.361 ns on average (3.336 to 3.377), and the latest register is a collar
+  register (``os_1_collar``, 3.413 ns) whose path has no crossing; the tree
+  takes 1,813 delay cells to balance (2,268 for t16). Every justified change
+  went into pass-19 with it.
