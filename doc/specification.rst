@@ -477,6 +477,27 @@ On the read side the slow clock-to-output of at most 5.29 ns, derated by 5%,
 leaves 7.299 - 0.219 - 5.55 = 1.53 ns for the route to the capture register and
 its setup, and the lead raises that to 1.98 ns or more.
 
+What the macros' timing needs. The 0.45 to 0.6 ns window is the tree's aim,
+not a limit of the macros: the read side above keeps 1.53 ns without any lead,
+and on the hold side a smaller lead asks for that much more data path at a
+macro input. On a routed layout its own slacks bound each lead: lowering a
+pin's lead by d takes d from its read paths' setup slack and from its inputs'
+hold slack at the slow corner, and about 0.43 d from their hold slack at
+the fast corner (the fast tree's mean insertion is 0.43 of the slow one's);
+raising it by d takes d from its inputs' setup slack. On pass-20
+(``scripts/sram_lead_needs.tcl`` on sign-off's tables, first order, the
+derate on the changed clock path left out) the read paths keep at least
+0.422 ns of setup slack, the macro inputs 0.135 ns of setup slack, and
+0.062 ns (slow) and 0.054 ns (fast) of hold slack, so that layout's
+timing holds with every lead between 0.348 and 0.452 ns at the slow
+corner. The lower bound is ``wc_c_f``'s ``A_BIST_CLK`` (0.410 ns, with
+0.062 ns of input hold slack at the slow corner) and the upper one ``os_0``'s
+``A_CLK`` (0.317 ns, with 0.135 ns of setup slack on ``A_MEN``); every pin's
+present lead lies within its own bounds, which is why sign-off passes with 14
+pins outside the window. The macros need no lead for their reads; the lead that they
+need is the one their inputs' hold repair was made against, within those
+bounds. The clock-tree check judges the 0.45 to 0.6 ns aim.
+
 Hold buffers must stay under 10% of standard-cell area, 62,000 um2 of the
 estimated 620,000. A macro has 2w + 23 timed inputs for a word of w bits
 (``A_DIN``, ``A_BIST_DIN``, both addresses, both sets of enables and

@@ -226,6 +226,37 @@ Runs
      - 0 (deck and router)
      - 79,100
      - 1.374
+   * - pass-18
+     - 3f445e7, clean checkout
+     - GDS, ``make signoff`` (SIGNOFF FAIL: one macro output at 66.41 fF)
+     - +0.112 (extracted, sign-off)
+     - 0
+     - +0.036 (fast, ``scan_in[5]``)
+     - 0
+     - 0 (deck and router)
+     - 80,258
+     - 1.331
+   * - pass-19
+     - 2dac17d (not on the main line), clean checkout
+     - GDS, sign-off's slack check (-0.155 ns on lane 4); the run was stopped
+       in sign-off
+     - -0.155 (extracted, sign-off)
+     - -0.259
+     - +0.050 (fast)
+     - 0
+     - not judged
+     - not read
+     - not read
+   * - pass-20
+     - eaaa5f6, clean checkout (release 1.1)
+     - GDS, ``make signoff`` (SIGNOFF PASS)
+     - +0.107 (extracted, sign-off)
+     - 0
+     - +0.036 (fast, ``scan_in[5]``)
+     - 0
+     - 0 (deck and router)
+     - 80,260
+     - 1.332
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -235,5 +266,6 @@ figures with 5% OCV and hold is given at the slow and fast corners. Records: ``p
 ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_6.rst`` (pass-7 is
 recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 ``pass_11.rst`` (pass-12 and pass-13 are recorded there too), ``pass_14.rst``
-(pass-15 too), ``pass_16.rst`` (pass-16e too), ``pass_17.rst``, and
-``correlation.rst``.
+(pass-15 too), ``pass_16.rst`` (pass-16e too), ``pass_17.rst``, ``pass_18_trials.rst``
+(the clock-tree trials of release 1.1), ``pass_18.rst``, ``pass_19.rst``,
+``pass_20.rst`` and ``correlation.rst``.

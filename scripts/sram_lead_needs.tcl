@@ -108,7 +108,10 @@ proc pick {table key} {
 }
 
 proc show {value} {
-  expr {$value eq "" ? "     -" : [format "%6.3f" $value]}
+  if {$value eq ""} {
+    return "     -"
+  }
+  return [format "%6.3f" $value]
 }
 
 puts "SRAM clock leads and what the macros' timing leaves them (ns, slow corner unless said)"

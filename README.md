@@ -9,27 +9,80 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-17](runs/pass_17_layout.png)
+![layout of pass-20](runs/pass_20_layout.png)
 
-**Release 1.0 is commit 652bdaa, and it is signed off.** Its clean-checkout
-`make signoff` (run pass-17, `runs/pass_17.rst`) printed **SIGNOFF PASS**
-with 29 checks passed, and `signoff run signoff/rodna_dcd.toml --release` on
-the same build printed **SIGNOFF PASS** with 30 passed, the record check
-included. Setup and hold are met in all four modes at the slow, typical and
-fast corners, and electrical limits, clocks, DRC (main deck), LVS, antennas,
-the grid and IR drop pass. The project's own checks pass but for one, with
-its row in `signoff/pending` and below: six SRAM clock leads lie outside the
-0.45 to 0.6 ns window (clock tree). The hand-off views of the release database
-were built at 652bdaa within `make signoff`, where their agreement check
-missed on one figure, and again at 5542974, whose port measure takes
-every endpoint of a maximum-delay input: every check passes. The kit's extra DRC rules,
-which sign-off leaves out above 10,000 cells, were started on the release database by `make extra-drc` at 23:50, beside
-the other steps; after 2 h 49 min one of their decks had not ended when these
-records were written, so they have no verdict on it. On pass-16e, an earlier
-routed database of the same floorplan and placement, they passed with 0 markers in
-2 h 47 min. The kit's density rules are not run (no metal fill).
+## Release 1.1
 
-## Targets and results
+**Release 1.1 is commit eaaa5f6.** Its clean-checkout `make signoff` (run pass-20, `runs/pass_20.rst`)
+printed **SIGNOFF PASS** with 29 checks passed: setup and hold are met in all
+four modes at the three corners (setup +0.107 ns at the slow corner, hold
++0.036 ns at the fast), and electrical limits, clocks, routing, DRC (main
+deck), LVS, antennas, the grid, IR drop and goals pass. The `--release` run on
+that build, the project's steps and `make handoff` were still running when
+this was written, and the kit's extra DRC rules have no verdict on its
+database (on pass-18's, six of the eight decks ended with 0 markers). Of the
+release's targets, the core tree's skew, the SRAM clock leads, the ECO round
+count and the fast-corner hold margin are missed; each is below with its
+figure.
+
+Release 1.1 rebuilds the clock trees and the SRAM clock branch, and retimes
+the ECO; the RTL, floorplan, placement settings, constraints and checks of
+release 1.0 are unchanged. The run records are `runs/pass_18_trials.rst`
+(tree-stage trials), `runs/pass_18.rst`, `runs/pass_19.rst` and
+`runs/pass_20.rst` (the release run).
+
+| target (release 1.1) | specification | release 1.0 (pass-17) | release 1.1 (pass-20) | |
+|---|---|---|---|---|
+| core clock tree skew | every register within 0.365 ns (5% of 7.299 ns), slow corner, sign-off's extraction | 1.001 ns (2.406 to 3.407 ns) | 0.393 ns (2.877 to 3.270 ns); ungated 0.271, gated 0.330 | miss by 28 ps |
+| core latest arrival | at most 3.407 ns | 3.407 ns | 3.270 ns | met |
+| fabric tree skew | within 0.50 ns | 0.471 ns | 0.176 ns (1.765 to 1.941 ns) | met |
+| test clock in shift | the two trees' means within 0.3 ns | not recorded | 0.043 ns (pass-18's tree, the same) | met |
+| SRAM clock leads | all 26 pins 0.45 to 0.6 ns ahead, slow corner | 20 inside (0.373 to 0.619 ns) | 12 inside (0.317 to 0.547 ns); sign-off's macro timing passes | miss |
+| power at the workload | total must not rise | 125.60 mW, clock network 52.5 mW (41.8%) | 114.79 mW, clock network 42.2 mW (36.8%) | met |
+| hold cells | fall with the skew | 1,914 cells, 31,244 um2 (2.27%) | 831 cells, 13,570 um2 (1.02%) | met |
+| ECO rounds | at most two, or the record says why | four, each with edits (326, 31, 14, 19 cells) | timing closed in two (336, 31 cells); rounds 3 and 4 ran for the SRAM leads, 5 and 2 edits | miss, recorded |
+| setup, slow corner | at least +0.073 ns | +0.086 ns | +0.107 ns | met |
+| hold, fast corner | +0.05 ns | +0.050 ns | +0.036 ns (`scan_in[5]` into its chain's first flop, shift) | miss by 14 ps |
+| sign-off | SIGNOFF PASS, four modes, three corners | PASS | SIGNOFF PASS, 29 checks | met |
+| project checks | pass | all but the clock tree | running at the time of writing; clock-tree check fails on skew and leads (own run of the script) | open |
+| hand-off | `make handoff` passes | pass (5542974) | running at the time of writing | open |
+
+Changes since release 1.0 (652bdaa):
+- clock trees (`flow/pre_cts.tcl`, `flow/cts.mk`, `flow/clock_tree_edits.tcl`,
+  `flow/clock_balance.tcl`): each gap's sinks of a tree behind a buffer at
+  the macro stack's inner edge, a buffer at each clock port and each clock
+  multiplexer at its sinks' middle, no dummy loads, leaf drivers sized down to
+  `sg13g2_buf_4` where their slew allows, and every subtree delayed to the
+  tree's latest register by measured delay chains, timed as the clock-tree
+  check times them
+- SRAM clock branch (`flow/post_cts.tcl`): drawn along the stacks' edges and
+  gaps, its leads set at the tree stage; the ECO makes at most one resize a
+  pin and adds no delay cell
+- ECO (`flow/eco.tcl`, `flow/route.mk`): setup repaired to a 0.08 ns margin;
+  the third and fourth rounds make no edit on a clean extraction; a macro
+  output over its capacitance limit gets a buffer at the pin
+- the flow masks glibc's FMA and AVX2 maths variants (`flow/config.mk`)
+- checks and records: `scripts/clock_tree.tcl` judges the trees' skew (5% of
+  each period) and the core tree's latest arrival; `scripts/hold_area.tcl`
+  counts clock-tree delay cells apart from hold buffers; new record scripts
+  `clock_arrivals.tcl`, `clock_picture.tcl`, `clock_power.tcl`,
+  `worst_paths.tcl`, `sram_lead_needs.tcl`, `antenna_diodes.tcl` and
+  `stage_digests.tcl`; the specification's clock-tree and SRAM clock sections
+
+## Release 1.0
+
+**Release 1.0 is commit 652bdaa, and it is signed off.** It stays buildable
+at that commit. Its clean-checkout `make signoff` (run pass-17,
+`runs/pass_17.rst`) printed **SIGNOFF PASS** with 29 checks passed, and
+`signoff run signoff/rodna_dcd.toml --release` on the same build printed
+**SIGNOFF PASS** with 30 passed. The project's own checks passed but for the
+clock-tree check (six SRAM clock leads outside the 0.45 to 0.6 ns window). Its
+hand-off views pass every check at 5542974. The kit's extra DRC rules have no
+verdict on its database: `make extra-drc` was stopped unfinished after 2 h 49
+min; on pass-16e, an earlier database of the same floorplan and placement,
+they passed with 0 markers. The table below gives release 1.0's figures.
+
+## Release 1.0 targets and results
 
 Figures come from run pass-17 (`runs/pass_17.rst`), `make signoff` from a fresh
 clone of 652bdaa: sign-off's extracted timing with 5% OCV, and the project's
@@ -71,29 +124,34 @@ Closed:
 - the floorplan: banks that share write data share a channel, corridors inside
   the 1.6:1 outline, no routing overflow
 - the flow's timing agrees with sign-off's (`runs/correlation.rst`)
-- sign-off: SIGNOFF PASS on a clean-checkout run (pass-17, 652bdaa), and
-  under `--release` on the same build; setup and hold in every mode and
-  corner, electrical limits (pass-16: five `A_CLK` pins and one 429 fF net),
-  clocks, routing, LVS, DRC, antennas, the grid and IR drop
-- the test program data (chain order, TAP instruction table) and the
-  final-netlist scan shift (zero delay and fast corner) and BIST simulations
-- the hand-off views (`make handoff`), with their load, agreement and netlist
-  checks, on the release database
+- release 1.0 (652bdaa, pass-17): SIGNOFF PASS on a clean-checkout run and
+  under `--release`, its test program data, final-netlist simulations and
+  hand-off views
+- release 1.1 (eaaa5f6, pass-20): SIGNOFF PASS on a clean-checkout run;
+  setup at least +0.107 ns, the fabric tree within 0.176 ns, the core tree's
+  latest at 3.270 ns, power 114.79 mW (clock network 42.2 mW), hold buffers
+  831 (1.02%)
 
 Open (each stands in `signoff/pending` or below):
-- the SRAM clock leads (project's own check, pending row): on pass-17 two
-  `A_CLK` pins at 0.615 and 0.619 ns and four `A_BIST_CLK` pins at 0.373 to
-  0.430 ns, against 0.45 to 0.6 ns; the other 20 are inside. The ECO counts
-  0.11 ns for each delay cell in front of a pin, where pass-16's rounds
-  measured 0.17 to 0.25 ns, so its rounds overshoot (`runs/pass_17.rst`).
-  Sign-off's setup and hold at the macros pass
-- the kit's extra DRC rules on the release database: `make extra-drc` was
-  started on pass-17's database and had not ended after 2 h 49 min (one deck
-  of the latch-up and maximal set still running), so there is no verdict; on
-  pass-16e they passed with 0 markers in 2 h 47 min (10,026 s), and on
-  pass-14 in 2 h 19 min. `make signoff` leaves them out (`decks.extra_rules
-  = false`, as at a release above 10,000 cells). Not run: the density rules
-  (no metal fill)
+- release 1.1's `--release` run, project steps and hand-off views (running
+  when this was written)
+- the core tree's skew: 0.393 ns against 0.365 ns (pass-20). Attempts: the
+  tree-stage trials t7 to t16 (`runs/pass_18_trials.rst`), pass-18's tree
+  (0.393 ns), and pass-19's clock-gate copies, whose tree met it (0.298 ns)
+  but lost 0.155 ns of setup to the derate on the copies' unshared clock
+  paths (`runs/pass_19.rst`); the next attempt copies only gates whose groups
+  share no tight path
+- the SRAM clock leads (clock-tree check, pending row): 14 of 26 pins outside
+  0.45 to 0.6 ns, at 0.317 to 0.448 ns; routing takes up to 0.2 ns off what
+  the tree stage sets. The specification now gives what the macros' timing
+  needs (every lead between 0.348 and 0.452 ns on pass-20's layout), and
+  sign-off's macro timing passes
+- ECO rounds: rounds 3 and 4 run while any SRAM lead is outside the window
+- hold at the fast corner: +0.036 ns on `scan_in[5]` against +0.05 ns
+- the kit's extra DRC rules: no verdict on pass-20 (not run) nor on pass-17;
+  on pass-18 six of eight decks ended with 0 markers, two were still running;
+  on pass-16e all passed with 0 markers. Not run: the density rules (no metal
+  fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
   test plan
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
@@ -103,10 +161,16 @@ Open (each stands in `signoff/pending` or below):
   coverage with reasons; the handshake outputs hold their power-up value for
   up to four `clk_core` edges after `rst_core_n` falls (stated in the
   interface chapter); the supply taps in the sign-off configuration are
-  coordinates on the present die; the flow's hold repair at global routing
-  stops on scan inputs that sign-off, one corner at a time, finds met; the
-  timing model's derates are added to its arcs by script, since
-  `write_timing_model` ignores `set_timing_derate` (integration chapter)
+  coordinates on the present die; the flow times the scan inputs with both
+  corners loaded, where their input delay refers to the slow corner's mean
+  clock arrival, so its hold repair can differ from sign-off's at the fast
+  corner in either direction; the timing model's derates are added to its
+  arcs by script, since `write_timing_model` ignores `set_timing_derate`
+  (integration chapter); a rerun of release 1.0 on this build machine repeated
+  pass-17 through the ECO's first round and differed from its second
+  (`runs/pass_20.rst`), and whether release 1.1's flow, with glibc's FMA and
+  AVX2 variants masked, repeats past global routing on another machine is not
+  yet known
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
