@@ -317,7 +317,7 @@ the sequence that the test program uses is the one that has been simulated.
 Open items at release 1.1
 -------------------------
 
-Release 1.1 is commit eaaa5f6. Its clean-checkout run, pass-20, printed SIGNOFF PASS; its ``--release`` run and hand-off views were being made when this was written, and until they are, the chip takes its views from release 1.0. Release 1.0 (652bdaa, pass-17)
+Release 1.1 is commit eaaa5f6. Its clean-checkout run, pass-20, printed SIGNOFF PASS, and again under ``--release``. The hand-off views come from pass-20's database, built within that ``make signoff``, where all their checks pass. Release 1.0 (652bdaa, pass-17)
 stays signed off and buildable. The items below are open in the project's
 own checks or against release 1.1's targets; the chip must allow for them
 until a later run clears them.

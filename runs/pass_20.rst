@@ -75,11 +75,27 @@ crossings, coverage, placement, antenna, grid, parasitics, electrical (37 of
 exceptions, clocks, constrained, sdc, ir, lvs (12 of 12), drc (3 of 3, main
 deck) and goals; not applicable: frozen, rebuilt, levels, faults, record.
 Setup +0.107 ns (slow, func and mbist, lane 4's ``product[24]``), hold
-+0.036 ns (fast, shift). ``runs/signoff.csv`` is the record it wrote. The
-``--release`` run on this build, and the project's steps (scan shift, TAP
-table, BIST, the physical checks, hand-off) were running when this record was
-written; the figures of the clock-tree check and hold area below come from
-those scripts run on the same database with sign-off's extraction.
++0.036 ns (fast, shift). ``runs/signoff.csv`` is the record it wrote.
+
+``signoff run signoff/rodna_dcd.toml --release --out build/signoff/release``
+on this build, with that record, printed **SIGNOFF PASS**: 30 passed, the
+record check (18 of 18) included; not applicable: frozen, rebuilt, levels,
+faults.
+
+The project's steps in ``make signoff`` (10 passed, 1 failed):
+
+- scan-shift PASS (1290 flops on seven chains, 1283 on the eighth),
+  tap-table PASS, final-bist PASS (every macro, 20,548 ``clk_core`` cycles to
+  done), final-bist-fault PASS (``hv`` alone fails), scan-shift-fast PASS;
+- phys-checks FAIL on clock-tree alone: core tree skew 0.393 ns over 0.365 ns,
+  and 14 SRAM leads outside 0.45 to 0.6 ns (0.317 to 0.448 ns); hold_area PASS
+  (1.02%), floorplan_figures PASS (58.3%), ir_bist PASS (1.142%, collar group
+  2 on VSS), correlate PASS (largest difference 0.001 ns on the 100 worst
+  endpoints), clock_share PASS;
+- handoff PASS: load, agreement (setup and hold within 0.0 ps, latest
+  clock-to-output within 12.9 ps on ``de_out[24]`` at the slow corner) and
+  netlist (75,245 instances, sign-off's ``layout/final.v`` less its 5,028
+  antenna diodes).
 
 Worst path of each mode and corner (``scripts/worst_paths.tcl`` on sign-off's
 tables; slack in ns):

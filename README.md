@@ -17,10 +17,12 @@ pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 printed **SIGNOFF PASS** with 29 checks passed: setup and hold are met in all
 four modes at the three corners (setup +0.107 ns at the slow corner, hold
 +0.036 ns at the fast), and electrical limits, clocks, routing, DRC (main
-deck), LVS, antennas, the grid, IR drop and goals pass. The `--release` run on
-that build, the project's steps and `make handoff` were still running when
-this was written, and the kit's extra DRC rules have no verdict on its
-database (on pass-18's, six of the eight decks ended with 0 markers). Of the
+deck), LVS, antennas, the grid, IR drop and goals pass. `signoff run signoff/rodna_dcd.toml
+--release` on that build printed **SIGNOFF PASS** with 30 passed, the record
+check included. The project's steps pass but for the clock-tree check (below),
+and `make handoff` passes every check on the release database. The kit's extra
+DRC rules have no verdict on it (on pass-18's database, six of the eight
+decks ended with 0 markers and two had not ended). Of the
 release's targets, the core tree's skew, the SRAM clock leads, the ECO round
 count and the fast-corner hold margin are missed; each is below with its
 figure.
@@ -44,8 +46,8 @@ release 1.0 are unchanged. The run records are `runs/pass_18_trials.rst`
 | setup, slow corner | at least +0.073 ns | +0.086 ns | +0.107 ns | met |
 | hold, fast corner | +0.05 ns | +0.050 ns | +0.036 ns (`scan_in[5]` into its chain's first flop, shift) | miss by 14 ps |
 | sign-off | SIGNOFF PASS, four modes, three corners | PASS | SIGNOFF PASS, 29 checks | met |
-| project checks | pass | all but the clock tree | running at the time of writing; clock-tree check fails on skew and leads (own run of the script) | open |
-| hand-off | `make handoff` passes | pass (5542974) | running at the time of writing | open |
+| project checks | pass | all but the clock tree | all pass but the clock-tree check (skew and leads) | miss, recorded |
+| hand-off | `make handoff` passes | pass (5542974) | pass: load, agreement, netlist | met |
 
 Changes since release 1.0 (652bdaa):
 - clock trees (`flow/pre_cts.tcl`, `flow/cts.mk`, `flow/clock_tree_edits.tcl`,
@@ -130,11 +132,11 @@ Closed:
 - release 1.1 (eaaa5f6, pass-20): SIGNOFF PASS on a clean-checkout run;
   setup at least +0.107 ns, the fabric tree within 0.176 ns, the core tree's
   latest at 3.270 ns, power 114.79 mW (clock network 42.2 mW), hold buffers
-  831 (1.02%)
+  831 (1.02%); SIGNOFF PASS under `--release` on the same build; the test
+  program data, final-netlist scan shift and BIST simulations, and the
+  hand-off views with their checks
 
 Open (each stands in `signoff/pending` or below):
-- release 1.1's `--release` run, project steps and hand-off views (running
-  when this was written)
 - the core tree's skew: 0.393 ns against 0.365 ns (pass-20). Attempts: the
   tree-stage trials t7 to t16 (`runs/pass_18_trials.rst`), pass-18's tree
   (0.393 ns), and pass-19's clock-gate copies, whose tree met it (0.298 ns)
