@@ -341,7 +341,7 @@ until a later run clears them.
      - the chip's scan input paths should not take away hold at the block's
        scan ports
    * - physical checks
-     - the kit's extra DRC rules: no verdict on pass-20's database (they take about 2 h 50 min, which did not fit after its GDS); on pass-18, whose database differs from pass-20's only in the ECO's edits, see ``runs/pass_20.rst``; on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
+     - the kit's extra DRC rules: no verdict on pass-20's database (they take about 2 h 50 min, which did not fit after its GDS); on pass-18, whose database differs from pass-20's only in the ECO's edits, they passed (3 of 3, 4 h 18 min); on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Open items at release 1.0

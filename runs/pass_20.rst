@@ -185,60 +185,7 @@ Extra DRC rules
 
 Not run on pass-20's database: the decks take about 2 h 50 min, and its GDS
 came at 18:09. On pass-18's database, whose layout differs from pass-20's only
-in the ECO's edits, ``make extra-drc`` started at 15:26 beside the other runs:
-after 3 h 10 min the decks ``front``, ``back``, ``extra1``, ``extra2``,
-``extra3`` and ``extra5`` had ended with 0 markers and ``extra0`` and
-``extra4`` were still running, so there is no verdict yet.
-
-Repeating a run on another machine
-----------------------------------
-
-``scripts/stage_digests.tcl`` lists the SHA-256 of each stage's database.
-Pass-18 and pass-20 ran the same flow up to the ECO. Their databases are
-equal byte for byte through ``4_1_cts.odb``; ``5_1_grt.odb`` differs in its
-bytes although the two runs' global-routing logs are equal line for line (every
-repair figure and edit), and what differs inside the file was not found.
-Pass-20's digests (``5_2_route.odb`` is written again by the ECO's first
-round):
-
-.. code-block:: text
-
-   1_synth.odb                2f05c5d0cf7ff23b8c72c9ab2d441ab1e780f75e890f2c75083937b52a01311d
-   2_1_floorplan.odb          539acdb716f2a462dd45241ba9816c9285fc26f5b182590ee93347ea91be3d3b
-   2_2_floorplan_macro.odb    85ce1a5dd6cfca2908d8c75e4c03584d5003b842627dd6ab8a072d43340fd8f1
-   2_3_floorplan_tapcell.odb  3e42c695ee39ae3049a872721e93237a2d37a8c4837f3b35159aa08b0d78b478
-   2_4_floorplan_pdn.odb      24651ee49ffa30c65d3599d56ea57845e86d6259cb426399263ee8db00687a42
-   3_1_place_gp_skip_io.odb   24651ee49ffa30c65d3599d56ea57845e86d6259cb426399263ee8db00687a42
-   3_2_place_iop.odb          24651ee49ffa30c65d3599d56ea57845e86d6259cb426399263ee8db00687a42
-   3_3_place_gp.odb           d000c47874b47f540d3b21f79907d02380fb9bf896d700315d170e2040a66a07
-   3_4_place_resized.odb      f525ee4d13a6dc9f78b29458841029cdbcbe90aadd9401d94ebbb9611f8b40c8
-   3_5_place_dp.odb           46830537ceaed6e3377a7ec8737122b41bf302c1b2d68313b066044d4509c344
-   4_1_cts.odb                49bc54550a3f80147524f24d7e1e70d1916e583ea5e52873aa5bfeabddd78f17
-   5_1_grt.odb                f283228e5756dd86670e7b10ab5bd397cd13adafe7fde48debb2d0fa6344caeb
-   5_2_route.odb              6c2c22eebee2b56e1f1d40bc9f09410aed7427db095ec93ecdb63df2720b7af9
-   5_route_pre_eco.odb        d1da2c9eb9e09ea299cb806fe3b5c09b8e7b75104a878dc8834418c78414c114
-   5_route.odb                4d5dc2469914f80ec804f7634b67add3aeb9b11459a665c22a75f7c73cb0cc3e
-   6_final.odb                4d5dc2469914f80ec804f7634b67add3aeb9b11459a665c22a75f7c73cb0cc3e
-
-A rebuild of release 1.0 (91230f0, without the maths mask) on this machine
-gave pass-17's databases' figures through the ECO's first round (326 new or
-resized cells, 799 nets routed again, then -0.479 ns setup) and differed in
-its second: the same 31 cells and 64 nets, but +0.057 ns setup and -0.010 ns
-hold after it, where pass-17 had +0.065 and +0.033 ns; its third round then
-made 27 edits where pass-17's made 14, and it ended, as pass-17 did, at
-+0.086 ns setup and +0.050 ns hold. A rebuild on a third machine (the trials'
-pass-17r) had repeated pass-17 through the third round, and a clean checkout run
-on a fourth machine was reported to differ from the first round (800 nets
-against 799, and -0.343 ns after it). So release 1.0's flow is not repeatable between machines from the
-ECO on. The rounds route a few dozen to a few hundred nets again and extract
-the whole layout each time, and a last-bit difference in a wire's extracted
-value can turn a marginal repair decision the other way. The one
-host-dependent step found is glibc's choice of maths routines by processor
-feature; release 1.1's flow masks FMA and AVX2 so that every host takes the
-same routines (``flow/config.mk``). Synthesis to global placement gave the
-same databases with and without the mask on this machine, which has both
-features. Whether the masked flow repeats past global routing on another
-machine is not known yet: pass-18's figures equal those of a run of the same
-flow on another machine of this kind up to global routing, where that run
-was stopped. The release's margin (below) is kept at 1% of the period so
-that such a difference does not turn it negative.
+in the ECO's edits, ``make extra-drc`` started at 15:26 beside the other runs
+and printed ``PASS  drc  3 of 3 items passed, 15468 s`` (4 h 18 min on a shared
+machine; 2 h 47 min on pass-16e alone), with the notes that the kit's macros
+are black boxes and density was not checked.

@@ -21,8 +21,8 @@ deck), LVS, antennas, the grid, IR drop and goals pass. `signoff run signoff/rod
 --release` on that build printed **SIGNOFF PASS** with 30 passed, the record
 check included. The project's steps pass but for the clock-tree check (below),
 and `make handoff` passes every check on the release database. The kit's extra
-DRC rules have no verdict on it (on pass-18's database, six of the eight
-decks ended with 0 markers and two had not ended). Of the
+DRC rules have no verdict on it (on pass-18's database, whose layout differs
+only in the ECO's edits, they passed: drc 3 of 3 in 4 h 18 min). Of the
 release's targets, the core tree's skew, the SRAM clock leads, the ECO round
 count and the fast-corner hold margin are missed; each is below with its
 figure.
@@ -151,7 +151,7 @@ Open (each stands in `signoff/pending` or below):
 - ECO rounds: rounds 3 and 4 run while any SRAM lead is outside the window
 - hold at the fast corner: +0.036 ns on `scan_in[5]` against +0.05 ns
 - the kit's extra DRC rules: no verdict on pass-20 (not run) nor on pass-17;
-  on pass-18 six of eight decks ended with 0 markers, two were still running;
+  on pass-18 they passed (drc 3 of 3, 15,468 s, density not checked);
   on pass-16e all passed with 0 markers. Not run: the density rules (no metal
   fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
