@@ -39,13 +39,18 @@ grt: cts
 	$(ORFS) grt
 	$(STAMPS) record $(WORK)
 
-# the ECO's first round runs once on the router's database, the second in the fill's hook
+# the ECO's first and second rounds run once each on the router's database,
+# each in a session of its own, ahead of the fill
 route: grt
 	$(STAMPS) check $(WORK)
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	test -e $(RESULTS)/5_2_route_eco_1.done || { \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_route_eco_1 && \
+	  rm -f $(RESULTS)/5_2_route_eco_2.done && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_route_eco_1 ECO_MARK=5_2_route_eco_1 && \
 	  test -e $(RESULTS)/5_2_route_eco_1.done; }
+	test -e $(RESULTS)/5_2_route_eco_2.done || { \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_2_route_eco_2 ECO_MARK=5_2_route_eco_2 && \
+	  test -e $(RESULTS)/5_2_route_eco_2.done; }
 	$(ORFS) route
 	$(STAMPS) record $(WORK)
 

@@ -4,7 +4,19 @@
 # ahead of the fill cells, in a session of its own: run after detailed
 # routing in the router's session, the second detailed_route crashed in pin
 # access (signal 11 in FlexGCWorker::initDesign).
-set_propagated_clock [all_clocks]
+#
+# The session is loaded with an empty SDC (eco_round.tcl), and the project's
+# constraints are read once the extraction is in: each port's budget refers
+# to the register nearest the clock's mean arrival (at_mean_arrival), which
+# must be chosen on the routed tree, as sign-off chooses it. The stage SDC
+# that the flow carries from the tree stage names the register chosen there:
+# on pass-20, scan_in[5] referred to one 36 ps later at the fast corner than
+# sign-off's, so that the ECO read that input's hold at +0.072 ns where
+# sign-off read +0.036 ns. Reading the constraints again over a loaded SDC
+# crashed OpenSTA (ORD-2018 in enqueueRefPinInputDelays).
+if {[llength [all_clocks]]} {
+  error "eco: the session has constraints already; load it with an empty SDC (eco_round.tcl)"
+}
 set block [ord::get_db_block]
 
 # Extraction runs in a session of its own, since the detailed router stopped
@@ -55,6 +67,228 @@ proc measure_leads {} {
     error "eco: the clock-tree check gave leads of [dict size $leads] SRAMs\n$output"
   }
   return $leads
+}
+
+# The core tree's registers read on the routed database, as the clock-tree
+# check times them (scripts/clock_arrivals.tcl: slow corner, functional mode,
+# this extraction, derates off). Returns a dict: registers (instance ->
+# arrival), parent (instance -> driving instance), input and output
+# (instance -> arrival at its clock input and at its output), loads
+# (instance -> loads of its output net, antenna diodes left out).
+proc measure_tree {} {
+  set dir $::env(RESULTS_DIR)/5_2_route_tree
+  file delete -force $dir
+  file mkdir $dir
+  set snapshot $dir/snapshot.odb
+  write_db $snapshot
+  set status [catch {exec env ODB=$snapshot SPEF=[file rootname $::spef]_slow.spef OUT=$dir \
+    openroad -exit -no_init -no_splash $::env(RODNA_ROOT)/scripts/clock_arrivals.tcl 2>@1} output]
+  file delete $snapshot
+  if {$status || ![string match "*clock_arrivals: done*" $output] ||
+      ![file exists $dir/registers.csv] || ![file exists $dir/stages.csv]} {
+    error "eco: the tree's reading did not finish\n[string range $output end-3000 end]"
+  }
+  set tree [dict create registers {} parent {} input {} output {} loads {}]
+  set loads [dict create]
+  set file [open $dir/stages.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] kind driver load master dx dy lx ly driver_arrival load_arrival
+    if {$kind ne "core"} continue
+    set from [string range $driver 0 [expr {[string last / $driver] - 1}]]
+    set to [string range $load 0 [expr {[string last / $load] - 1}]]
+    if {![string is double -strict $driver_arrival] || ![string is double -strict $load_arrival]} {
+      error "eco: unparsed line in $dir/stages.csv: $line"
+    }
+    dict set tree parent $to $from
+    dict set tree input $to $load_arrival
+    dict set tree output $from $driver_arrival
+    dict lappend loads $from $to
+  }
+  close $file
+  dict set tree loads $loads
+  set file [open $dir/registers.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] kind register gate x y arrival
+    if {$kind ne "core"} continue
+    if {![string is double -strict $arrival]} {
+      error "eco: unparsed line in $dir/registers.csv: $line"
+    }
+    dict set tree registers [string range $register 0 [expr {[string last / $register] - 1}]] $arrival
+  }
+  close $file
+  if {[dict size [dict get $tree registers]] < 1000} {
+    error "eco: the tree's reading gave [dict size [dict get $tree registers]] core registers"
+  }
+  return $tree
+}
+
+# The registers below an instance of the tree, and the count of its other
+# sinks (SRAM clock pins)
+proc tree_registers {tree inst} {
+  set found {}
+  set others 0
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending node]
+    if {[dict exists $tree registers $node]} {
+      lappend found $node
+    } elseif {[dict exists $tree loads $node]} {
+      lappend pending {*}[dict get $tree loads $node]
+    } else {
+      incr others
+    }
+  }
+  return [list $found $others]
+}
+
+# Routed trims of the core tree. The tree stage balances its subtrees by
+# placement parasitics, which read the long nets of the gated subtrees that
+# cross the east stack short: on pass-20, u_residual_gate's nets between the
+# stack's gaps routed 0.06 to 0.17 ns slower a stage than estimated, and its
+# registers ended latest (to 3.271 ns, the core tree 0.393 ns wide against
+# the specification's 0.365 ns). A delay cell that the tree stage put ahead of
+# a small subtree (clkbuf_pad_*) is taken out when that subtree's latest
+# register lies beyond the earliest register plus the window less a guard
+# (0.030 ns, for the routing of the joined nets and the later rounds), and
+# its registers, less the cell's measured delay, stay above the earliest; the
+# smallest subtrees go first, and a driver keeps at most 8 loads (the
+# library's fanout limit). A cell whose whole delay can't go, since its
+# subtree would then start below the earliest, is offered a faster size
+# instead (resize_tree_cell). Returns {cells to take out} and
+# {{cell delay that it must lose, most that it may lose, its latest and its
+# earliest register} ...}.
+proc tree_trims {tree} {
+  set window 0.365
+  set guard 0.030
+  set arrivals [dict get $tree registers]
+  set values [dict values $arrivals]
+  set early [tcl::mathfunc::min {*}$values]
+  set late [tcl::mathfunc::max {*}$values]
+  set aim [expr {$early + $window - $guard}]
+  puts [format "eco: core tree %.3f to %.3f ns (%.3f ns), aim at most %.3f ns" $early $late [expr {$late - $early}] $aim]
+  if {$late <= $aim} {
+    return {{} {}}
+  }
+  set candidates {}
+  dict for {inst driver} [dict get $tree parent] {
+    if {![string match clkbuf_pad_* $inst] || ![dict exists $tree output $inst]} continue
+    lassign [tree_registers $tree $inst] below others
+    if {![llength $below] || $others} continue
+    lappend candidates [list [llength $below] $inst $below]
+  }
+  set chosen {}
+  set faster {}
+  # registers below a cell offered a faster size, whose shift is not known here
+  set covered [dict create]
+  foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+    lassign $candidate count inst below
+    if {[llength [lmap register $below {expr {[dict exists $covered $register] ? 1 : [continue]}}]]} continue
+    set times [lmap register $below {dict get $arrivals $register}]
+    set high [tcl::mathfunc::max {*}$times]
+    set low [tcl::mathfunc::min {*}$times]
+    if {$high <= $aim} continue
+    set delay [expr {[dict get $tree output $inst] - [dict get $tree input $inst]}]
+    if {$low - $delay < $early + 0.010} {
+      puts [format "eco: %s (%d registers %.3f to %.3f ns) kept: without its %.3f ns the earliest would fall below %.3f ns" \
+        $inst $count $low $high $delay [expr {$early + 0.010}]]
+      set order [lsort -real -index 1 [lmap register $below {list $register [dict get $arrivals $register]}]]
+      lappend faster [list $inst [expr {$high - $aim}] [expr {$low - $early - 0.010}] \
+        [lindex $order end 0] [lindex $order 0 0]]
+      foreach register $below {
+        dict set covered $register 1
+      }
+      continue
+    }
+    set driver [dict get $tree parent $inst]
+    set fanout [expr {[llength [dict get $tree loads $driver]] - 1 + [llength [dict get $tree loads $inst]]}]
+    if {$fanout > 8} {
+      puts [format "eco: %s kept: %s would drive %d loads" $inst $driver $fanout]
+      continue
+    }
+    # the joined net's driver takes this cell's loads
+    dict set tree loads $driver [concat [lsearch -all -inline -not -exact [dict get $tree loads $driver] $inst] \
+      [dict get $tree loads $inst]]
+    foreach register $below {
+      dict set arrivals $register [expr {[dict get $arrivals $register] - $delay}]
+    }
+    puts [format "eco: %s (%d registers %.3f to %.3f ns) taken out, %.3f ns" $inst $count $low $high $delay]
+    lappend chosen $inst
+  }
+  set values [dict values $arrivals]
+  puts [format "eco: core tree by estimate after %d cells taken out %.3f to %.3f ns" [llength $chosen] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return [list $chosen $faster]
+}
+
+# A delay cell of the tree made faster: each larger buffer is tried in place
+# and timed with this round's extraction at the subtree's latest and earliest
+# registers (their clock arrival at the slow corner, less the 5% late
+# derate; the cell's own output understates the gain, since a larger buffer
+# also sharpens the slew below it: pass-20's clkbuf_pad_5 as sg13g2_buf_8
+# gained 0.025 ns at its output and 0.047 ns at its registers). The size kept
+# is the first that takes off the delay needed at the latest, else the
+# fastest that takes off no more than allowed at the earliest. Only a buffer
+# (sg13g2_buf_*) is resized.
+proc resize_tree_cell {name need allowed latest earliest} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set start [[$inst getMaster] getName]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set place [lsearch $sizes $start]
+  if {$place < 0} {
+    puts "eco: $name ($start) is not a buffer, kept"
+    return 0
+  }
+  set pins {}
+  foreach register [list $latest $earliest] {
+    set pin [get_pins -quiet $register/CLK]
+    if {[llength $pin] != 1} {
+      error "eco: no clock pin $register/CLK"
+    }
+    lappend pins $pin
+  }
+  set before [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set kept $start
+  set gain 0.0
+  foreach master [lrange $sizes [expr {$place + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lassign [lmap pin $pins was $before {expr {($was - [get_property $pin arrival_max_rise]) / 1.05}}] at_latest at_earliest
+    if {$at_earliest > $allowed} break
+    set kept $master
+    set gain $at_latest
+    if {$at_latest >= $need} break
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  puts [format "eco: %s from %s to %s, %.3f ns faster at its latest register (%.3f ns needed, at most %.3f ns)" \
+    $name $start $kept $gain $need $allowed]
+  return [expr {$kept ne $start}]
+}
+
+# a delay cell of the tree taken out: its loads join its input net
+proc remove_tree_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  $inst setDoNotTouch false
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set wire [$output getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  odb::dbNet_destroy $output
 }
 
 # Weak drivers of long routed nets: repair cannot buffer some of these nets
@@ -140,6 +374,9 @@ foreach net [$block getNets] {
 }
 
 extract
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(RODNA_SDC)]
+set_propagated_clock [all_clocks]
 report_slack before
 # The SRAM clock leads were set at the tree stage with placement parasitics
 # on a branch whose wires cross no macro; they are measured again here with
@@ -155,10 +392,18 @@ dict for {macro pins} $leads {
     }
   }
 }
+# ECO_TREE_TRIMS=0 (the fourth round, whose edits no later round measures)
+# leaves the core tree as it is; otherwise it is read and trimmed below
+set tree_cells {}
+set tree_faster {}
+if {![info exists ::env(ECO_TREE_TRIMS)] || $::env(ECO_TREE_TRIMS)} {
+  lassign [tree_trims [measure_tree]] tree_cells tree_faster
+}
 # ECO_SKIP_CLEAN=1 (the final stage's third and fourth rounds): a round whose
 # extraction finds setup of at least ECO_SETUP_TARGET, hold of at least
-# ECO_HOLD_MARGIN (to the picosecond), no slew or capacitance miss and
-# every SRAM lead inside the specification's window makes no edit, and says so
+# ECO_HOLD_MARGIN (to the picosecond), no slew or capacitance miss, no tree
+# trim to make and every SRAM lead inside the specification's window makes no
+# edit, and says so
 if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -167,7 +412,7 @@ if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
   puts [format "eco: extracted, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d SRAM leads outside the window" \
     $setup $hold $slews $caps $leads_off]
   if {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= $::env(ECO_HOLD_MARGIN) - 0.001 &&
-      $slews == 0 && $caps == 0 && $leads_off == 0} {
+      $slews == 0 && $caps == 0 && $leads_off == 0 && ![llength $tree_cells] && ![llength $tree_faster]} {
     puts "eco: nothing to repair, no edit made"
     return
   }
@@ -180,6 +425,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
+foreach name $tree_cells {
+  remove_tree_cell $name
+}
+set resized 0
+foreach entry $tree_faster {
+  incr resized [resize_tree_cell {*}$entry]
+}
+puts "eco: core tree, [llength $tree_cells] delay cells taken out, $resized made faster"
 set added 0
 # ECO_SRAM_TRIMS=0 leaves the branch as it is (a round on a database whose
 # leads an earlier round has already measured). Otherwise a pin whose lead is
@@ -417,5 +670,11 @@ extract
 report_slack after
 dict for {macro pins} [measure_leads] {
   puts [format "eco: %s lead after A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
+}
+if {[llength $tree_cells] || [llength $tree_faster]} {
+  set values [dict values [dict get [measure_tree] registers]]
+  set early [tcl::mathfunc::min {*}$values]
+  set late [tcl::mathfunc::max {*}$values]
+  puts [format "eco: core tree after %.3f to %.3f ns (%.3f ns)" $early $late [expr {$late - $early}]]
 }
 file delete $::spef [file rootname $::spef]_slow.spef [file rootname $::spef]_fast.spef

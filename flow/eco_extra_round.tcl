@@ -5,10 +5,11 @@
 # and five A_CLK pins at 0.59 ns of slew, both timed by estimate when that
 # round repaired them; one more round on pass-16's database (pass-16e) passed
 # electrical. ECO_MARK names the mark that make reads.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_load 5_route.odb
 remove_fillers
 set ::env(ECO_SRAM_TRIMS) 0
+set ::env(ECO_TREE_TRIMS) 0
 # a round that finds nothing to repair makes no edit
 set ::env(ECO_SKIP_CLEAN) 1
 source [file join [file dirname [info script]] eco.tcl]

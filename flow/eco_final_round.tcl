@@ -1,10 +1,9 @@
-# The timing ECO's third round, on the routed and filled database. The fill
-# step's round (the second) leaves its own changes timed by estimate until
-# they are routed; pass-11 ended it at +0.025 ns before routing and -0.166 ns
+# The timing ECO's third round, on the routed and filled database. The second
+# round leaves its own changes timed by estimate until they are routed; pass-11 ended it at +0.025 ns before routing and -0.166 ns
 # after, on two endpoints. The round starts from the fill stage's database each
 # time, so that a rerun does not stack rounds.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_load 5_route_pre_eco.odb
 remove_fillers
 # a round that finds nothing to repair makes no edit
 set ::env(ECO_SKIP_CLEAN) 1

@@ -10,8 +10,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# timing ECO on the routed database with extracted parasitics, before the fill
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# the timing ECO's rounds run in sessions of their own (flow/Makefile); the
+# fill step has no hook
 export ECO_HOLD_MARGIN = 0.05
 # Setup is repaired to this margin, and a round on a database with at least
 # ECO_SETUP_TARGET of setup (and hold at ECO_HOLD_MARGIN) makes no edit. The
