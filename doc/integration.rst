@@ -317,8 +317,8 @@ the sequence that the test program uses is the one that has been simulated.
 Open items at release 1.1
 -------------------------
 
-Release 1.1 is commit eaaa5f6. Its clean-checkout run, pass-20, printed SIGNOFF PASS, and again under ``--release``. The hand-off views come from pass-20's database, built within that ``make signoff``, where all their checks pass. Release 1.0 (652bdaa, pass-17)
-stays signed off and buildable. The items below are open in the project's
+Release 1.1 is commit 2259f07. Its clean-checkout run, pass-21, printed SIGNOFF PASS, and again under ``--release``. The hand-off views come from pass-21's database, built within that ``make signoff``, where all their checks pass. Release 1.1's first cut, eaaa5f6 (pass-20), and release 1.0 (652bdaa, pass-17)
+stay signed off and buildable. The items below are open in the project's
 own checks or against release 1.1's targets; the chip must allow for them
 until a later run clears them.
 
@@ -328,20 +328,12 @@ until a later run clears them.
    * - item
      - state
      - meaning for the chip
-   * - core clock tree skew (the project's clock-tree check)
-     - on pass-20 the core tree's registers lie at 2.877 to 3.270 ns at the slow corner (0.393 ns against 0.365 ns; the latest, the residual registers of ``u_pred_array``, before release 1.0's 3.407 ns); the fabric tree is within 0.176 ns
-     - none at the ports: the port timing and the timing model come from the
-       tree as built. Setup and hold pass sign-off in every mode and corner
    * - SRAM clock leads (the project's clock-tree check)
-     - on pass-20 12 of 26 pins are inside 0.45 to 0.6 ns; the others lie at 0.317 ns (``os_0`` and ``os_1`` ``A_CLK``) to 0.44 ns, since routing took up to 0.2 ns off what the tree stage had set
+     - on pass-21 11 of 26 pins are inside 0.45 to 0.6 ns; the others lie at 0.324 ns (``os_0`` and ``os_1`` ``A_CLK``) to 0.449 ns, since routing took up to 0.2 ns off what the tree stage had set. The core tree's skew (0.330 ns) and the fabric tree's (0.176 ns) pass
      - none at the ports. Setup and hold at the macros, BIST paths included,
        pass sign-off
-   * - hold margin at the fast corner
-     - +0.036 ns at the fast corner in shift, on ``scan_in[5]`` into the first flop of its chain, against the +0.05 ns of release 1.0; sign-off passes
-     - the chip's scan input paths should not take away hold at the block's
-       scan ports
    * - physical checks
-     - the kit's extra DRC rules: no verdict on pass-20's database (they take about 2 h 50 min, which did not fit after its GDS); on pass-18, whose database differs from pass-20's only in the ECO's edits, they passed (3 of 3, 4 h 18 min); on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
+     - the kit's extra DRC rules: no verdict on pass-21's database (the run had not ended when this was written); on pass-20's, whose database differs from pass-21's only in the ECO's edits, they passed (3 of 3, 2 h 40 min); on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Open items at release 1.0

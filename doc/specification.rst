@@ -431,6 +431,22 @@ parasitics, derates off):
   three rounds, each with the cells' delays measured again in place, close in
   from below.
 
+Placement parasitics read the long nets of the gated subtrees that cross the
+east stack short: on pass-20, ``u_residual_gate``'s nets between the stack's
+gaps routed 0.06 to 0.17 ns slower a stage than the tree stage had estimated,
+and its registers ended the core tree's latest (3.271 ns, a tree 0.393 ns
+wide). So the timing ECO, in each of its first three rounds, reads the core
+tree again with the round's extraction (``scripts/clock_arrivals.tcl``, timed
+as the clock-tree check times it) and aims at a tree no wider than 0.335 ns
+(the 0.365 ns limit less 30 ps for the routing of what it changes). A delay
+cell of the tree stage's chains ahead of a small subtree whose latest
+register lies beyond that is taken out, provided its registers, less the
+cell's measured delay, stay 10 ps above the tree's earliest and its driver
+keeps at most eight loads; the smallest subtrees go first. Where taking the
+whole cell out would make its subtree start too early, a buffer is made
+faster instead, each larger size timed in place at the subtree's latest and
+earliest registers.
+
 SRAM clock pins. Every SRAM clock pin (``A_CLK`` and ``A_BIST_CLK``) is
 reached 0.45 to 0.6 ns ahead of the core registers' mean arrival at the slow
 corner. The read gains that much, and the macro inputs need far less hold
@@ -494,7 +510,11 @@ corner. The lower bound is ``wc_c_f``'s ``A_BIST_CLK`` (0.410 ns, with
 0.062 ns of input hold slack at the slow corner) and the upper one ``os_0``'s
 ``A_CLK`` (0.317 ns, with 0.135 ns of setup slack on ``A_MEN``); every pin's
 present lead lies within its own bounds, which is why sign-off passes with 14
-pins outside the window. The macros need no lead for their reads; the lead that they
+pins outside the window. On pass-21 (release 1.1) the same reading gives
+0.347 to 0.502 ns: ``wc_c_f``'s ``A_BIST_CLK`` (0.408 ns, 0.061 ns of input
+hold slack) below, and ``os_0``'s ``A_CLK`` (0.324 ns, 0.178 ns of input setup
+slack) above, with 15 pins outside the window and every lead within its own
+bounds. The macros need no lead for their reads; the lead that they
 need is the one their inputs' hold repair was made against, within those
 bounds. The clock-tree check judges the 0.45 to 0.6 ns aim.
 
@@ -528,6 +548,16 @@ scales as sign-off does. On pass-10's routed database the flow's timing with
 that scaling equals sign-off's on the 100 worst setup endpoints (largest
 difference 0.000 ns), while with nominal capacitance it read -0.212 ns where
 sign-off reads -0.773 ns (``scripts/correlate.tcl``).
+
+Each port's budget refers to the register nearest its clock's mean arrival
+(the ``-reference_pin`` of ``at_mean_arrival``), which sign-off chooses on the
+routed database. The flow's stage constraints carry the register chosen at
+the tree stage, so the timing ECO reads the project's constraints again in
+each round, once its extraction is in; on pass-20's database the flow then
+read ``scan_in[5]``'s hold at the fast corner at +0.0361 ns against sign-off's
++0.0357 ns, where with the tree stage's choice it read +0.072 ns. The flow
+chooses with both corners loaded (the register nearest the mean at both),
+sign-off with one, so the two may still name different registers.
 
 Most pins carry the Liberty slew limit of 2.507 ns at the slow corner, the SRAM
 inputs 0.595 ns, and the capacitance limit is 300 fF. Repair works to 20% inside

@@ -150,7 +150,7 @@ nets' wires and sink pins, register clock pins included):
 ============================  ==================  ==================
 mW                            release 1.0         pass-20
 ============================  ==================  ==================
-tree buffers                  51.43 (3,352 cells) 36.09 (3,186)
+tree buffers                  51.43 (3,352)       36.09 (3,186)
 balance delay cells           0                   4.44 (2,295)
 SRAM clock branch             0.75 (37)           1.37 (68)
 clock gates, multiplexers     0.34                0.34

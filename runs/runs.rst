@@ -257,6 +257,26 @@ Runs
      - 0 (deck and router)
      - 80,260
      - 1.332
+   * - ECO trials A and B
+     - 2259f07's ECO on pass-20's database
+     - one ECO round each, routed
+     - +0.107 (extracted, flow)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - not judged
+     - not read
+     - not read
+   * - pass-21
+     - 2259f07, clean checkout (release 1.1)
+     - GDS, ``make signoff`` (SIGNOFF PASS)
+     - +0.111 (extracted, sign-off)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (deck and router)
+     - 80,252
+     - 1.331
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -268,4 +288,4 @@ recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 ``pass_11.rst`` (pass-12 and pass-13 are recorded there too), ``pass_14.rst``
 (pass-15 too), ``pass_16.rst`` (pass-16e too), ``pass_17.rst``, ``pass_18_trials.rst``
 (the clock-tree trials of release 1.1), ``pass_18.rst``, ``pass_19.rst``,
-``pass_20.rst`` and ``correlation.rst``.
+``pass_20.rst``, ``pass_21.rst`` (the ECO trials too) and ``correlation.rst``.

@@ -9,44 +9,56 @@ lane array, adds the residual, inverse-transforms and writes the decimated
 pixels back to memory. It is one flat level, `rodna_dcd`, in IHP SG13G2 at
 137 MHz with 13 kit SRAMs, full scan, an IEEE 1149.1-style TAP and memory BIST.
 
-![layout of pass-20](runs/pass_20_layout.png)
+![layout of pass-21](runs/pass_21_layout.png)
 
 ## Release 1.1
 
-**Release 1.1 is commit eaaa5f6.** Its clean-checkout `make signoff` (run pass-20, `runs/pass_20.rst`)
-printed **SIGNOFF PASS** with 29 checks passed: setup and hold are met in all
-four modes at the three corners (setup +0.107 ns at the slow corner, hold
-+0.036 ns at the fast), and electrical limits, clocks, routing, DRC (main
-deck), LVS, antennas, the grid, IR drop and goals pass. `signoff run signoff/rodna_dcd.toml
---release` on that build printed **SIGNOFF PASS** with 30 passed, the record
-check included. The project's steps pass but for the clock-tree check (below),
-and `make handoff` passes every check on the release database. The kit's extra
-DRC rules have no verdict on it (on pass-18's database, whose layout differs
-only in the ECO's edits, they passed: drc 3 of 3 in 4 h 18 min). Of the
-release's targets, the core tree's skew, the SRAM clock leads, the ECO round
-count and the fast-corner hold margin are missed; each is below with its
-figure.
+**Release 1.1 is commit 2259f07.** Its clean-checkout `make signoff` (run
+pass-21, `runs/pass_21.rst`) printed **SIGNOFF PASS** with 29 checks passed:
+setup and hold are met in all four modes at the three corners (setup
++0.111 ns at the slow corner, hold +0.051 ns at the fast), and electrical
+limits, clocks, routing, DRC (main deck), LVS, antennas, the grid, IR drop and
+goals pass. `signoff run signoff/rodna_dcd.toml --release` on that build
+printed **SIGNOFF PASS** with 30 passed, the record check included. The project's steps
+pass but for the clock-tree check, on the SRAM clock leads alone, and `make
+handoff` passes every check on the release database. The kit's extra DRC
+rules have no verdict on pass-21's database: `make extra-drc` on it started
+at 23:19 and had not ended when this record was written; on pass-20's
+database, which differs from pass-21's only in the ECO's edits, they passed
+(drc 3 of 3, 9,581 s, density not checked).
+
+Release 1.1's first cut, eaaa5f6 (run pass-20, `runs/pass_20.rst`), stays
+buildable and signed off (SIGNOFF PASS, and again under `--release`); its
+database has the kit's extra DRC rules' verdict, PASS (drc 3 of 3, 2 h 40
+min). 2259f07 changes only the timing ECO (and the flow stages' keys), which pass-20 had shown to miss
+two targets: the ECO now reads the project's constraints after its
+extraction, so that port budgets refer to the registers that sign-off
+chooses on the routed tree (pass-20's fast hold, +0.036 ns, came from a
+stale reference register), and it trims the core tree by its routed arrivals
+(pass-20's tree was 0.393 ns wide, its residual registers late by the long
+nets across the east stack).
 
 Release 1.1 rebuilds the clock trees and the SRAM clock branch, and retimes
 the ECO; the RTL, floorplan, placement settings, constraints and checks of
 release 1.0 are unchanged. The run records are `runs/pass_18_trials.rst`
-(tree-stage trials), `runs/pass_18.rst`, `runs/pass_19.rst` and
-`runs/pass_20.rst` (the release run).
+(tree-stage trials), `runs/pass_18.rst`, `runs/pass_19.rst`,
+`runs/pass_20.rst` (the first cut) and `runs/pass_21.rst` (the ECO's trials
+on pass-20's database and the release run).
 
-| target (release 1.1) | specification | release 1.0 (pass-17) | release 1.1 (pass-20) | |
+| target (release 1.1) | specification | release 1.0 (pass-17) | release 1.1 (pass-21) | |
 |---|---|---|---|---|
-| core clock tree skew | every register within 0.365 ns (5% of 7.299 ns), slow corner, sign-off's extraction | 1.001 ns (2.406 to 3.407 ns) | 0.393 ns (2.877 to 3.270 ns); ungated 0.271, gated 0.330 | miss by 28 ps |
-| core latest arrival | at most 3.407 ns | 3.407 ns | 3.270 ns | met |
+| core clock tree skew | every register within 0.365 ns (5% of 7.299 ns), slow corner, sign-off's extraction | 1.001 ns (2.406 to 3.407 ns) | 0.330 ns (2.867 to 3.196 ns); ungated 0.282, gated 0.280 | met |
+| core latest arrival | at most 3.407 ns | 3.407 ns | 3.196 ns | met |
 | fabric tree skew | within 0.50 ns | 0.471 ns | 0.176 ns (1.765 to 1.941 ns) | met |
-| test clock in shift | the two trees' means within 0.3 ns | not recorded | 0.043 ns (pass-18's tree, the same) | met |
-| SRAM clock leads | all 26 pins 0.45 to 0.6 ns ahead, slow corner | 20 inside (0.373 to 0.619 ns) | 12 inside (0.317 to 0.547 ns); sign-off's macro timing passes | miss |
-| power at the workload | total must not rise | 125.60 mW, clock network 52.5 mW (41.8%) | 114.79 mW, clock network 42.2 mW (36.8%) | met |
-| hold cells | fall with the skew | 1,914 cells, 31,244 um2 (2.27%) | 831 cells, 13,570 um2 (1.02%) | met |
-| ECO rounds | at most two, or the record says why | four, each with edits (326, 31, 14, 19 cells) | timing closed in two (336, 31 cells); rounds 3 and 4 ran for the SRAM leads, 5 and 2 edits | miss, recorded |
-| setup, slow corner | at least +0.073 ns | +0.086 ns | +0.107 ns | met |
-| hold, fast corner | +0.05 ns | +0.050 ns | +0.036 ns (`scan_in[5]` into its chain's first flop, shift) | miss by 14 ps |
+| test clock in shift | the two trees' means within 0.3 ns | not recorded | 0.048 ns | met |
+| SRAM clock leads | all 26 pins 0.45 to 0.6 ns ahead, slow corner | 20 inside (0.373 to 0.619 ns) | 11 inside (0.324 to 0.544 ns); sign-off's macro timing passes, and every lead lies in the range that its macro's slacks leave | miss |
+| power at the workload | total must not rise | 125.60 mW, clock network 52.5 mW (41.8%) | 114.78 mW, clock network 42.2 mW (36.8%) | met |
+| hold cells | fall with the skew | 1,914 cells, 31,244 um2 (2.27%) | 833 cells, 13,603 um2 (1.02%) | met |
+| ECO rounds | at most two, or the record says why | four, each with edits (326, 31, 14, 19 cells) | timing closed in two (340, 31 cells); rounds 3 and 4 ran for the SRAM leads and for slew misses in their own extraction, 6 and 2 edits | miss, recorded |
+| setup, slow corner | at least +0.073 ns | +0.086 ns | +0.111 ns | met |
+| hold, fast corner | +0.05 ns | +0.050 ns | +0.051 ns | met |
 | sign-off | SIGNOFF PASS, four modes, three corners | PASS | SIGNOFF PASS, 29 checks | met |
-| project checks | pass | all but the clock tree | all pass but the clock-tree check (skew and leads) | miss, recorded |
+| project checks | pass | all but the clock tree | all pass but the clock-tree check (SRAM leads) | miss, recorded |
 | hand-off | `make handoff` passes | pass (5542974) | pass: load, agreement, netlist | met |
 
 Changes since release 1.0 (652bdaa):
@@ -60,9 +72,14 @@ Changes since release 1.0 (652bdaa):
 - SRAM clock branch (`flow/post_cts.tcl`): drawn along the stacks' edges and
   gaps, its leads set at the tree stage; the ECO makes at most one resize a
   pin and adds no delay cell
-- ECO (`flow/eco.tcl`, `flow/route.mk`): setup repaired to a 0.08 ns margin;
-  the third and fourth rounds make no edit on a clean extraction; a macro
-  output over its capacitance limit gets a buffer at the pin
+- ECO (`flow/eco.tcl`, `flow/eco_load.tcl`, `flow/eco_round.tcl`,
+  `flow/route.mk`): setup repaired to a 0.08 ns margin; the third and fourth
+  rounds make no edit on a clean extraction; a macro output over its
+  capacitance limit gets a buffer at the pin; each round loads its database
+  with an empty SDC and reads the project's constraints after its
+  extraction; the first three rounds take out or make faster the tree
+  stage's delay cells ahead of late small subtrees; the second round runs in
+  a session of its own
 - the flow masks glibc's FMA and AVX2 maths variants (`flow/config.mk`)
 - checks and records: `scripts/clock_tree.tcl` judges the trees' skew (5% of
   each period) and the core tree's latest arrival; `scripts/hold_area.tcl`
@@ -129,31 +146,40 @@ Closed:
 - release 1.0 (652bdaa, pass-17): SIGNOFF PASS on a clean-checkout run and
   under `--release`, its test program data, final-netlist simulations and
   hand-off views
-- release 1.1 (eaaa5f6, pass-20): SIGNOFF PASS on a clean-checkout run;
-  setup at least +0.107 ns, the fabric tree within 0.176 ns, the core tree's
-  latest at 3.270 ns, power 114.79 mW (clock network 42.2 mW), hold buffers
-  831 (1.02%); SIGNOFF PASS under `--release` on the same build; the test
-  program data, final-netlist scan shift and BIST simulations, and the
-  hand-off views with their checks
+- release 1.1 (2259f07, pass-21): SIGNOFF PASS on a clean-checkout run;
+  setup +0.111 ns and hold +0.051 ns, the core tree within 0.330 ns (latest
+  3.196 ns), the fabric tree within 0.176 ns, power 114.78 mW (clock network
+  42.2 mW), hold buffers 833 (1.02%); SIGNOFF PASS under `--release` on the same
+  build; the test program
+  data, final-netlist scan shift and BIST simulations, and the hand-off views
+  with their checks
+- release 1.1's first cut (eaaa5f6, pass-20): SIGNOFF PASS on a clean-checkout
+  run and under `--release`, the hand-off views, and the kit's extra DRC
+  rules (drc 3 of 3, 9,581 s, density not checked)
+- the core tree's skew: 0.330 ns on pass-21 against 0.365 ns, after four
+  attempts that missed it (tree-stage trials t7 to t16, pass-18's and
+  pass-20's tree at 0.393 ns, pass-19's clock-gate copies at 0.298 ns with
+  setup at -0.155 ns); the ECO's routed trims closed it
+- hold at the fast corner: +0.051 ns on pass-21; pass-20's +0.036 ns on
+  `scan_in[5]` came from the flow's stale reference register for the port's
+  budget
 
 Open (each stands in `signoff/pending` or below):
-- the core tree's skew: 0.393 ns against 0.365 ns (pass-20). Attempts: the
-  tree-stage trials t7 to t16 (`runs/pass_18_trials.rst`), pass-18's tree
-  (0.393 ns), and pass-19's clock-gate copies, whose tree met it (0.298 ns)
-  but lost 0.155 ns of setup to the derate on the copies' unshared clock
-  paths (`runs/pass_19.rst`); the next attempt copies only gates whose groups
-  share no tight path
-- the SRAM clock leads (clock-tree check, pending row): 14 of 26 pins outside
-  0.45 to 0.6 ns, at 0.317 to 0.448 ns; routing takes up to 0.2 ns off what
-  the tree stage sets. The specification now gives what the macros' timing
-  needs (every lead between 0.348 and 0.452 ns on pass-20's layout), and
-  sign-off's macro timing passes
-- ECO rounds: rounds 3 and 4 run while any SRAM lead is outside the window
-- hold at the fast corner: +0.036 ns on `scan_in[5]` against +0.05 ns
-- the kit's extra DRC rules: no verdict on pass-20 (not run) nor on pass-17;
-  on pass-18 they passed (drc 3 of 3, 15,468 s, density not checked);
-  on pass-16e all passed with 0 markers. Not run: the density rules (no metal
-  fill)
+- the SRAM clock leads (clock-tree check, pending row): 15 of 26 pins outside
+  0.45 to 0.6 ns on pass-21, at 0.324 to 0.449 ns; routing takes up to 0.2 ns
+  off what the tree stage sets, and raising `os_0`'s `A_CLK` lead into the
+  window would break that macro's input setup. The specification gives what
+  the macros' timing needs (every lead between 0.347 and 0.502 ns on
+  pass-21's layout, 0.348 and 0.452 ns on pass-20's), and sign-off's macro
+  timing passes
+- ECO rounds: rounds 3 and 4 run while any SRAM lead is outside the window;
+  on pass-21 they also found slew misses in their own extraction that sign-off
+  does not see on the final database, which the fourth round's edits cleared
+  (`runs/pass_21.rst`)
+- the kit's extra DRC rules on pass-21's database: no verdict (`make
+  extra-drc` still running when this record was written); on pass-20's they
+  passed. Not run
+  on any database: the density rules (no metal fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
   test plan
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
@@ -163,16 +189,18 @@ Open (each stands in `signoff/pending` or below):
   coverage with reasons; the handshake outputs hold their power-up value for
   up to four `clk_core` edges after `rst_core_n` falls (stated in the
   interface chapter); the supply taps in the sign-off configuration are
-  coordinates on the present die; the flow times the scan inputs with both
-  corners loaded, where their input delay refers to the slow corner's mean
-  clock arrival, so its hold repair can differ from sign-off's at the fast
-  corner in either direction; the timing model's derates are added to its
-  arcs by script, since `write_timing_model` ignores `set_timing_derate`
-  (integration chapter); a rerun of release 1.0 on this build machine repeated
-  pass-17 through the ECO's first round and differed from its second
-  (`runs/pass_20.rst`), and whether release 1.1's flow, with glibc's FMA and
-  AVX2 variants masked, repeats past global routing on another machine is not
-  yet known
+  coordinates on the present die; the flow chooses each port's reference
+  register with both corners loaded (nearest the mean at both) and sign-off
+  with one, so the two may still name different registers (on pass-20's
+  database they read `scan_in[5]`'s hold 0.4 ps apart); the timing model's
+  derates are added to its arcs by script, since `write_timing_model` ignores
+  `set_timing_derate` (integration chapter); a rerun of release 1.0 on this
+  build machine repeated pass-17 through the ECO's first round and differed
+  from its second (`runs/pass_20.rst`); pass-21's stage databases equal
+  pass-20's through the tree stage and differ from global routing on, though
+  the global-routing logs agree; and whether release 1.1's flow, with
+  glibc's FMA and AVX2 variants masked, repeats past global routing on
+  another machine is not yet known
 - the four-state check runs on the synthesized netlist, because Icarus cannot
   build the array's RTL
 
@@ -196,11 +224,13 @@ database, and ends with a count of passed and failed steps.
 `make signoff` rebuilds the design from a clean checkout to GDS and checks it:
 
 - `make final`: the flow, whose routing stage ends with two rounds of timing
-  ECO on the extracted routed database (`flow/eco.tcl`, the first in a session
-  of its own, `flow/eco_round.tcl`, the second as the fill step's hook), a
-  third round on the filled database (`flow/eco_final_round.tcl`) and a fourth
-  on the third's output with the SRAM branch's trims kept
-  (`flow/eco_extra_round.tcl`), ahead of the final stage
+  ECO on the extracted routed database (`flow/eco.tcl`, each in a session of
+  its own, `flow/eco_round.tcl`), a third round on the filled database
+  (`flow/eco_final_round.tcl`) and a fourth on the third's output with the
+  SRAM branch's and the core tree's trims kept (`flow/eco_extra_round.tcl`),
+  ahead of the final stage; each round reads the project's constraints after
+  its extraction (`flow/eco_load.tcl`), and the first three trim the core
+  tree by its routed arrivals
 - `signoff run signoff/rodna_dcd.toml --record` into `build/signoff/rodna_dcd`
 - `make scan-shift` (every chain through the final netlist, and the chain order
   file `build/scan/chain_order.txt`), `make tap-table` (the TAP instruction
