@@ -108,7 +108,13 @@ Synthesis to placement ended at 20:56, the tree at 21:05, global routing at
 at 23:14, 2 h 25 min after the start, beside the extra DRC run of pass-20 and
 two trials. The stage databases' digests (``scripts/stage_digests.tcl``)
 equal pass-20's through ``4_cts.odb``; from ``5_1_grt.odb`` on they differ,
-as pass-18's and pass-20's did, although the global-routing logs agree.
+as pass-18's and pass-20's did. Yet the layout repeats: the two runs'
+``5_1_grt.odb`` written out as DEF are byte for byte equal, and so are their
+route guides; the databases differ by 60 bytes in size, in data that neither
+carries. Detailed routing then ended with the same wire length (5,856,207 um),
+vias and violations in both runs, and the ECO's first round read the same
+slack before its edits. So on this machine the flow repeats up to the ECO,
+whose code is what changed.
 
 =========================  ==========  ==========  ==========  ==========
 ECO round                  1           2           3           4

@@ -197,8 +197,9 @@ Open (each stands in `signoff/pending` or below):
   `set_timing_derate` (integration chapter); a rerun of release 1.0 on this
   build machine repeated pass-17 through the ECO's first round and differed
   from its second (`runs/pass_20.rst`); pass-21's stage databases equal
-  pass-20's through the tree stage and differ from global routing on, though
-  the global-routing logs agree; and whether release 1.1's flow, with
+  pass-20's through the tree stage, and from global routing on differ only
+  in data that the DEF and the route guides do not carry (both equal, and
+  detailed routing's wire length, vias and violations equal); and whether release 1.1's flow, with
   glibc's FMA and AVX2 variants masked, repeats past global routing on
   another machine is not yet known
 - the four-state check runs on the synthesized netlist, because Icarus cannot
