@@ -176,10 +176,42 @@ puts "clock gates: $pulled first buffers moved beside their gates"
 # had them within 0.12 ns. Every clock load more than 250 um from its driver
 # is reached through repeaters at most 200 um apart, placed along the path
 # from the driver to the load's group.
-# The nets are every clock net, or those given.
-proc repeat_long_wires {{only {}}} {
+# The nets are every clock net, or those given. With avoid_macros set, the
+# path takes the other corner where the longer-side-first one crosses a
+# macro and the other does not: the SRAM branch's run down the east stack's
+# inner edge to the gap between os_0 and os_1 crossed os_1, which reaches
+# 188 um further in than the stack above it, and routing took it round that
+# macro (pass-21: 650 um of wire where the tree stage counted 180, and the
+# os leads 0.11 to 0.19 ns lower than the tree stage set them).
+proc crosses_macro {x0 y0 x1 y1 boxes} {
+  set xa [expr {min($x0, $x1)}]
+  set xb [expr {max($x0, $x1)}]
+  set ya [expr {min($y0, $y1)}]
+  set yb [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$xb > $bx0 && $xa < $bx1 && $yb > $by0 && $ya < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc l_path_crosses {x0 y0 cx cy x1 y1 boxes} {
+  expr {[crosses_macro $x0 $y0 $cx $cy $boxes] || [crosses_macro $cx $cy $x1 $y1 $boxes]}
+}
+proc repeat_long_wires {{only {}} {avoid_macros 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  if {$avoid_macros} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set turned 0
   set repeater_limit [expr {250 * $dbu}]
   set repeater_spacing [expr {200 * $dbu}]
   set long_nets {}
@@ -216,6 +248,15 @@ proc repeat_long_wires {{only {}}} {
       if {$count < 1} continue
       # along the longer side first, then the shorter
       set corner [expr {abs($x - $driver_x) >= abs($y - $driver_y) ? [list $x $driver_y] : [list $driver_x $y]}]
+      if {[llength $boxes]} {
+        set other [expr {[lindex $corner 0] == $x && [lindex $corner 1] == $driver_y ? [list $driver_x $y] : [list $x $driver_y]}]
+        if {[l_path_crosses $driver_x $driver_y {*}$corner $x $y $boxes] &&
+            ![l_path_crosses $driver_x $driver_y {*}$other $x $y $boxes]} {
+          puts "clock tree: [$net getName] turns at [expr {[lindex $other 0] / double($dbu)}] [expr {[lindex $other 1] / double($dbu)}], clear of the macros"
+          set corner $other
+          incr turned
+        }
+      }
       set input $net
       for {set i 1} {$i <= $count} {incr i} {
         set along [expr {$length * double($i) / ($count + 1)}]
@@ -241,7 +282,7 @@ proc repeat_long_wires {{only {}}} {
       }
     }
   }
-  puts "clock tree: [llength $long_nets] clock nets with loads over 250 um from their driver, $repeaters repeaters"
+  puts "clock tree: [llength $long_nets] clock nets with loads over 250 um from their driver, $repeaters repeaters, $turned paths turned clear of the macros"
 }
 # a new name for each cell that the edits add
 proc clock_name {kind} {

@@ -123,7 +123,8 @@ dict for {side names} $sides {
   }
   # the side buffers' runs up and down the edge, and the gaps' runs along
   # the gap, through repeaters where they are over 250 um
-  repeat_long_wires $side_nets
+  # no wire of the branch crosses a macro
+  repeat_long_wires $side_nets 1
 }
 global_connect
 
@@ -131,12 +132,15 @@ global_connect
 # chains, measured as the project's clock-tree check measures the leads
 clock_balance srams
 
-# Any lead still outside the aim by more than 0.04 ns is brought to it with
+# Any lead still over the aim by more than 0.04 ns is brought down with
 # buffers: first in front of a side's buffer while every pin of that side is
-# early, then in front of single pins. The leads are measured by the
-# project's clock-tree check in a session of its own, at the slow corner in
-# functional mode: in this session both corners and the flow's constraints
-# are loaded, which moved some leads by 0.3 ns against that measure.
+# early, then in front of single pins; each takes as many buffers as keep it
+# at most 0.03 ns under the aim, since nothing here raises a lead. The leads
+# are measured by the project's clock-tree check in a session of its own, at
+# the slow corner in functional mode, on the legalized database: in this
+# session both corners and the flow's constraints are loaded, which moved
+# some leads by 0.3 ns against that measure, and pass-21's trims, measured
+# where they had been put down, lost 0.02 to 0.065 ns once legalized.
 set aim $::env(SRAM_CLOCK_LEAD)
 set added 0
 set step 0.11
@@ -152,6 +156,9 @@ proc delay_pin {iterm name count} {
 }
 
 proc measure_leads {round} {
+  # legalized first, as the stage's database will be: the trims stand at
+  # their pins, which lie on the macros' edges
+  detailed_placement
   set snapshot $::env(RESULTS_DIR)/4_1_sram_clocks.odb
   write_db $snapshot
   catch {exec env ODB=$snapshot CORNER=slow openroad -exit -no_init -no_splash \
@@ -183,8 +190,8 @@ for {set round 0} {$round < 5} {incr round} {
   dict for {side names} $sides {
     foreach pin {clock gate} {
       set least [tcl::mathfunc::min {*}[lmap name $names {set ::sram_lead([short_name $name],$pin)}]]
-      if {$least > $aim + 0.05} {
-        set count [expr {max(1, round(($least - $aim) / $step))}]
+      set count [expr {int(floor(($least - $aim + 0.03) / $step))}]
+      if {$least > $aim + 0.05 && $count >= 1} {
         set stem [expr {$pin eq "clock" ? "sram_clock_${side}_trim_$round" : "sram_clock_${side}_gate_trim_$round"}]
         delay_pin [$side_buffer($side,$pin) findITerm A] $stem $count
         incr changed
@@ -202,8 +209,8 @@ for {set round 5} {$round < 10} {incr round} {
   dict for {name pins} $::sram_macros {
     foreach pin {clock gate} {
       set lead $::sram_lead([short_name $name],$pin)
-      if {$lead > $aim + 0.04} {
-        set count [expr {max(1, round(($lead - $aim) / $step))}]
+      set count [expr {int(floor(($lead - $aim + 0.03) / $step))}]
+      if {$lead > $aim + 0.04 && $count >= 1} {
         delay_pin [dict get $pins $pin] sram_clock_[string map {. _ / _} $name]_${pin}_trim_$round $count
         incr changed
         incr added $count
@@ -287,3 +294,5 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
+# the leads as the stage leaves them, after repair and legalization
+measure_leads 10
