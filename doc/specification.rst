@@ -460,16 +460,26 @@ stack's inner edge, two side buffers there (one for the ``A_CLK`` pins, one
 for the collars' macro clock gates, whose ``A_BIST_CLK`` output comes a gate
 later), and from each side buffer, up and down the inner edge, one buffer of
 its kind in each gap that holds macro pins, which drives the gap's pins along
-the gap. Wires over 250 um get repeaters. No wire of the branch crosses a
+the gap. Wires over 250 um get repeaters, along an L from driver to load
+that turns on the side clear of the macros. No wire of the branch crosses a
 macro: release 1.0's strip buffers stood at the middle of each stack and drove
 every pin of the stack across the macros, and routing took 0.2 to 0.4 ns off
-the leads that the tree stage had set. ``flow/clock_balance.tcl`` then delays
+the leads that the tree stage had set; release 1.1's first runs (pass-18 to
+pass-21) still ran the east side's wire down the inner edge of the ``cq``
+stack and across ``os_1``, which reaches 188 um further in, and routing took
+0.11 to 0.19 ns off the ``os`` leads. ``flow/clock_balance.tcl`` then delays
 each pin to 0.525 ns ahead of the core registers' mean, as the clock-tree
-check measures it, and single ``sg13g2_buf_2`` trims take any lead still more
-than 0.04 ns off the aim. The timing ECO measures the leads again with the
+check measures it on the legalized database, and ``sg13g2_buf_2`` trims
+bring any lead more than 0.04 ns over the aim down to at most 0.03 ns under
+it; no step of the tree stage raises a lead. The timing ECO measures the leads again with the
 extracted layout and, for a pin more than 0.05 ns off the aim, moves the cell
 that drives that pin alone one place along ``sg13g2_dlygate4sd3_1``,
-``_sd2_1``, ``_sd1_1``, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``; it adds no
+``_sd2_1``, ``_sd1_1``, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``, ``_16``;
+where no cell drives the pin alone, or its cell is at the end of that
+ladder, the nearest cell above it on the ladder that feeds SRAM clock pins
+alone takes the step, once each pin below that cell is on the same side of
+the aim with room for the step (at most 0.54 ns for a raise, at least
+0.51 ns for a fall) and none of them has stepped in that round. It adds no
 delay cell.
 
 The figures below are the kit's Liberty values at the smallest slew and load,

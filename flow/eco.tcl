@@ -50,6 +50,101 @@ proc extract {} {
   }
 }
 
+# the cell that drives an instance pin's net, or ""
+proc clock_driver {iterm} {
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# The SRAM clock pins below a cell of the SRAM branch, as {macro clock} (an
+# A_CLK pin) and {macro gate} (a collar's macro clock gate, whose output
+# drives A_BIST_CLK), through buffers and delay cells; empty where anything
+# else (a register, another gate) hangs below it.
+proc sram_pins_below {inst} {
+  set pins {}
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {$load eq $output} continue
+    set load_inst [$load getInst]
+    set name [$load_inst getName]
+    set master [[$load_inst getMaster] getName]
+    if {$master eq "sg13g2_antennanp"} continue
+    if {[regexp {^(.*)\.u_macro$} $name -> macro] && [[$load getMTerm] getName] eq "A_CLK"} {
+      lappend pins [list $macro clock]
+    } elseif {[regexp {^(.*)_collar\.u_macro_clock_gate\.u_cell$} $name -> macro] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend pins [list $macro gate]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set below [sram_pins_below $load_inst]
+      if {![llength $below]} {
+        return {}
+      }
+      lappend pins {*}$below
+    } else {
+      return {}
+    }
+  }
+  return $pins
+}
+
+# One step on a shared cell for each pin in unstepped ({macro pin lead
+# iterm}) that has none of its own (below); returns the number of cells
+# stepped.
+proc shared_steps {unstepped stepped_pins leads aim ladder} {
+  set count 0
+  set shared_cells {}
+  foreach entry $unstepped {
+    lassign $entry macro pin lead iterm
+    if {"$macro $pin" in $stepped_pins} continue
+    set raise [expr {$lead < $aim}]
+    set inst [clock_driver $iterm]
+    while {$inst ne ""} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|dlygate)} $master]} break
+      set place [lsearch $ladder $master]
+      set next [expr {$raise ? $place + 1 : $place - 1}]
+      if {$place >= 0 && $next >= 0 && $next < [llength $ladder] && [$inst getName] ni $shared_cells} {
+        set below [sram_pins_below $inst]
+        set fits [expr {[llength $below] > 0}]
+        foreach item $below {
+          lassign $item other other_pin
+          set other_lead [dict get $leads $other $other_pin]
+          if {"$other $other_pin" in $stepped_pins ||
+              ($raise && $other_lead > 0.54) || (!$raise && $other_lead < 0.51)} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+          puts [format "eco: %s %s lead %.3f ns, %s (above %d pins) from %s to %s" $macro $pin $lead \
+            [$inst getName] [llength $below] $master [lindex $ladder $next]]
+          lappend shared_cells [$inst getName]
+          foreach item $below {
+            lappend stepped_pins [join $item]
+          }
+          incr count
+          break
+        }
+      }
+      set inst [clock_driver [$inst findITerm A]]
+    }
+  }
+  return $count
+}
+
 proc measure_leads {} {
   set snapshot $::env(RESULTS_DIR)/5_2_route_leads.odb
   write_db $snapshot
@@ -439,8 +534,13 @@ set added 0
 # more than 0.05 ns off the aim takes one fine step: the cell that drives it
 # alone (the last cell of its delay chain, set at the tree stage) moves one
 # place along the ladder below, later for a lead too large and earlier for
-# one too small. A pin with no cell of its own is left as it is and listed.
-set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# one too small. A pin with no cell of its own, or whose cell is at the
+# ladder's end, takes its step on a cell that it shares (shared_steps).
+# The ladder ends at sg13g2_buf_16, the branch's trunk cell: pass-22's
+# low leads hung on repeaters and gap buffers of sg13g2_buf_8.
+set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set unstepped {}
+set stepped_pins {}
 if {![info exists ::env(ECO_SRAM_TRIMS)] || $::env(ECO_SRAM_TRIMS)} {
   dict for {macro pins} $leads {
     foreach pin {clock gate} {
@@ -463,20 +563,32 @@ if {![info exists ::env(ECO_SRAM_TRIMS)] || $::env(ECO_SRAM_TRIMS)} {
       set place [expr {$driver eq "" ? -1 : [lsearch $ladder [[$driver getMaster] getName]]}]
       if {$loads != 1 || $place < 0} {
         puts [format "eco: %s %s lead %.3f ns, no cell of its own to step" $macro $pin $lead]
+        lappend unstepped [list $macro $pin $lead $iterm]
         continue
       }
       # a lead too large wants the pin later: a slower cell, earlier in the ladder
       set next [expr {$lead > $aim ? $place - 1 : $place + 1}]
       if {$next < 0 || $next >= [llength $ladder]} {
         puts [format "eco: %s %s lead %.3f ns, %s is at the ladder's end" $macro $pin $lead [$driver getName]]
+        lappend unstepped [list $macro $pin $lead $iterm]
         continue
       }
       $driver swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
       puts [format "eco: %s %s lead %.3f ns, %s from %s to %s" $macro $pin $lead [$driver getName] \
         [lindex $ladder $place] [lindex $ladder $next]]
+      lappend stepped_pins "$macro $pin"
       incr added
     }
   }
+  # A pin with no cell of its own to step takes its step on the nearest cell
+  # above it on the ladder that feeds SRAM clock pins alone, with none of
+  # them stepped already and every one of them on the same side of the aim
+  # with room for a step (a lead too small: every pin below at most
+  # 0.54 ns; too large: at least 0.51 ns). Pass-22 routed its leads at 0.434
+  # to 0.542 ns, the seven below the window on pins that share their last
+  # cells (a gap's pins, or a side's). One step a cell; the next round
+  # measures it.
+  incr added [shared_steps $unstepped $stepped_pins $leads $aim $ladder]
 }
 # An A_CLK pin that hangs on the strip without a cell of its own sees the
 # strip's wire slew at every corner, against the SRAM's limit of 0.595 ns
