@@ -333,7 +333,7 @@ until a later run clears them.
      - none at the ports. Setup and hold at the macros, BIST paths included,
        pass sign-off
    * - physical checks
-     - the kit's extra DRC rules: no verdict on pass-21's database (the run had not ended when this was written); on pass-20's, whose database differs from pass-21's only in the ECO's edits, they passed (3 of 3, 2 h 40 min); on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
+     - the kit's extra DRC rules pass on pass-21's database (3 of 3, 3 h 19 min) and on pass-20's (3 of 3, 2 h 40 min); on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Open items at release 1.0

@@ -312,5 +312,7 @@ Pass-20's database (release 1.1's first cut, eaaa5f6): ``make extra-drc``,
 started at 20:04 beside this run and the trials, printed ``PASS  drc  3 of 3
 items passed, 9581 s`` (2 h 40 min), with the notes that the kit's macros are
 black boxes and density was not checked. Pass-21's database: ``make
-extra-drc`` started at 23:19, once its GDS was written, and had not ended when
-this record was written; it has no verdict.
+extra-drc``, started at 23:19 once its GDS was written, was stopped with its
+session before it ended; run again the next day on the same GDS (SHA-256
+4341b321...), it printed ``PASS  drc  3 of 3 items passed, 11993 s``
+(3 h 19 min), with the same notes.

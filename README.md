@@ -22,10 +22,10 @@ goals pass. `signoff run signoff/rodna_dcd.toml --release` on that build
 printed **SIGNOFF PASS** with 30 passed, the record check included. The project's steps
 pass but for the clock-tree check, on the SRAM clock leads alone, and `make
 handoff` passes every check on the release database. The kit's extra DRC
-rules have no verdict on pass-21's database: `make extra-drc` on it started
-at 23:19 and had not ended when this record was written; on pass-20's
-database, which differs from pass-21's only in the ECO's edits, they passed
-(drc 3 of 3, 9,581 s, density not checked).
+rules pass on it: `make extra-drc` printed PASS, drc 3 of 3 in 11,993 s
+(3 h 19 min, beside other runs; density not checked). A first run of it, started
+when the release run ended, was stopped with its session before it ended;
+the verdict is from a second run on the same GDS.
 
 Release 1.1's first cut, eaaa5f6 (run pass-20, `runs/pass_20.rst`), stays
 buildable and signed off (SIGNOFF PASS, and again under `--release`); its
@@ -150,7 +150,7 @@ Closed:
   setup +0.111 ns and hold +0.051 ns, the core tree within 0.330 ns (latest
   3.196 ns), the fabric tree within 0.176 ns, power 114.78 mW (clock network
   42.2 mW), hold buffers 833 (1.02%); SIGNOFF PASS under `--release` on the same
-  build; the test program
+  build; the kit's extra DRC rules (drc 3 of 3, 11,993 s, density not checked); the test program
   data, final-netlist scan shift and BIST simulations, and the hand-off views
   with their checks
 - release 1.1's first cut (eaaa5f6, pass-20): SIGNOFF PASS on a clean-checkout
@@ -176,10 +176,7 @@ Open (each stands in `signoff/pending` or below):
   on pass-21 they also found slew misses in their own extraction that sign-off
   does not see on the final database, which the fourth round's edits cleared
   (`runs/pass_21.rst`)
-- the kit's extra DRC rules on pass-21's database: no verdict (`make
-  extra-drc` still running when this record was written); on pass-20's they
-  passed. Not run
-  on any database: the density rules (no metal fill)
+- the kit's density rules: not run on any database (no metal fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
   test plan
 - known weaknesses: the scan output of chain 7 ends on a fabric flop but is
