@@ -699,12 +699,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $buffered macro outputs buffered at the pin"
-# No pin swaps. Pass-22's second to fourth rounds made almost nothing but
-# swaps on lane 4's product[24] path and read +0.098, +0.093 and +0.071 ns
-# after repair, against -0.051 and -0.032 ns once routed and extracted: the
-# gain counted for a swap was not there, which suggests that the round times
-# the swapped nets without parasitics that fit their pins.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
 
