@@ -277,6 +277,36 @@ Runs
      - 0 (deck and router)
      - 80,252
      - 1.331
+   * - trial t22
+     - f42e48b's tree stage on pass-21's placement
+     - global routing
+     - -0.009 (tree stage, flow)
+     - -0.009
+     - +0.050 (fast)
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - pass-22
+     - f42e48b, clean checkout
+     - GDS, ``make signoff`` (SIGNOFF FAIL, one setup endpoint)
+     - -0.041 (extracted, sign-off)
+     - -0.041
+     - +0.050 (fast)
+     - 0
+     - 0 (deck and router)
+     - 80,224
+     - 1.330
+   * - pass-23
+     - 808b171's clone with c67af11's ECO (no pin swaps)
+     - third ECO round; the fourth stopped (``RSZ-0074``), no GDS
+     - +0.018 (extracted, flow)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - not judged
+     - not read
+     - not read
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -288,4 +318,5 @@ recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 ``pass_11.rst`` (pass-12 and pass-13 are recorded there too), ``pass_14.rst``
 (pass-15 too), ``pass_16.rst`` (pass-16e too), ``pass_17.rst``, ``pass_18_trials.rst``
 (the clock-tree trials of release 1.1), ``pass_18.rst``, ``pass_19.rst``,
-``pass_20.rst``, ``pass_21.rst`` (the ECO trials too) and ``correlation.rst``.
+``pass_20.rst``, ``pass_21.rst`` (the ECO trials too), ``pass_22.rst`` (trial
+t22 and pass-23 too) and ``correlation.rst``.

@@ -88,6 +88,29 @@ Changes since release 1.0 (652bdaa):
   `worst_paths.tcl`, `sram_lead_needs.tcl`, `antenna_diodes.tcl` and
   `stage_digests.tcl`; the specification's clock-tree and SRAM clock sections
 
+## Since release 1.1: the SRAM clock leads
+
+Main carries three changes since release 1.1, aimed at the SRAM clock leads
+(`runs/pass_22.rst`); none is released, and main's HEAD has no signed-off run:
+
+- f42e48b: the SRAM clock branch's runs turn clear of the macros (release
+  1.1's run to the `os` gap crossed `os_1`, and routing took 0.11 to 0.19 ns
+  off the `os` leads), and the tree stage measures the leads on the legalized
+  database. Its clean-checkout run, pass-22, printed **SIGNOFF FAIL** on one
+  setup endpoint (-0.041 ns on lane 4's `product[24]`, the path that bounds
+  release 1.1 at +0.111 ns); 28 checks passed, the hand-off passed, and 16 of
+  26 leads lie inside the window (0.417 to 0.533 ns, against 0.324 to 0.544 ns).
+- 808b171: the ECO steps a cell that several pins share where no cell
+  drives a pin alone. Run as pass-23 (a clone of 808b171 with an ECO change
+  that was then taken back), all 26 leads lay inside the window after its
+  second round, for the first time, and two fell out again in its third
+  (0.443 ns); the run stopped in its fourth round (`RSZ-0074` in
+  `repair_timing`, without pin swaps), so it has no sign-off.
+- 1309d11 takes that ECO change (no pin swaps) back.
+
+The leads' target and the setup margin of 1% are open on these commits; what
+pass-22 and pass-23 showed is in their record.
+
 ## Release 1.0
 
 **Release 1.0 is commit 652bdaa, and it is signed off.** It stays buildable
@@ -166,12 +189,23 @@ Closed:
 
 Open (each stands in `signoff/pending` or below):
 - the SRAM clock leads (clock-tree check, pending row): 15 of 26 pins outside
-  0.45 to 0.6 ns on pass-21, at 0.324 to 0.449 ns; routing takes up to 0.2 ns
-  off what the tree stage sets, and raising `os_0`'s `A_CLK` lead into the
-  window would break that macro's input setup. The specification gives what
-  the macros' timing needs (every lead between 0.347 and 0.502 ns on
-  pass-21's layout, 0.348 and 0.452 ns on pass-20's), and sign-off's macro
-  timing passes
+  0.45 to 0.6 ns on release 1.1 (pass-21), at 0.324 to 0.449 ns, chiefly
+  because the branch's run to the `os` gap crossed `os_1` and routing went
+  round it (`runs/pass_22.rst`). The specification gives what the macros'
+  timing needs (every lead between 0.347 and 0.502 ns on pass-21's layout),
+  and sign-off's macro timing passes. Since release 1.1: pass-22 (f42e48b)
+  10 outside at 0.417 to 0.449 ns; pass-23 (808b171 with an ECO change since
+  taken back) all 26 inside after two ECO rounds and 2 outside after three,
+  without a sign-off. Still not modelled at the tree stage: the collars'
+  `sg13g2_slgcp_1` clock gates come 0.03 to 0.045 ns slower once their output
+  is routed, and a run beside the west stack's edge that routing lengthens;
+  and a step on a shared cell moved its pins by -0.020 to +0.089 ns, since the
+  cell's net is routed again
+- setup margin on main's HEAD: lane 4's `product[24]` path read -0.041 ns at
+  sign-off on pass-22 and +0.018 ns in pass-23's rounds, against the +0.073 ns
+  target; the ECO's pin swaps count gains that routing does not give
+  (pass-22), and without them its rebuffering stopped on `RSZ-0074`
+  (pass-23)
 - ECO rounds: rounds 3 and 4 run while any SRAM lead is outside the window;
   on pass-21 they also found slew misses in their own extraction that sign-off
   does not see on the final database, which the fourth round's edits cleared
