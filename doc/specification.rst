@@ -467,12 +467,21 @@ every pin of the stack across the macros, and routing took 0.2 to 0.4 ns off
 the leads that the tree stage had set; release 1.1's first runs (pass-18 to
 pass-21) still ran the east side's wire down the inner edge of the ``cq``
 stack and across ``os_1``, which reaches 188 um further in, and routing took
-0.11 to 0.19 ns off the ``os`` leads. ``flow/clock_balance.tcl`` then delays
-each pin to 0.525 ns ahead of the core registers' mean, as the clock-tree
-check measures it on the legalized database, and ``sg13g2_buf_2`` trims
-bring any lead more than 0.04 ns over the aim down to at most 0.03 ns under
-it; no step of the tree stage raises a lead. The timing ECO measures the leads again with the
-extracted layout and, for a pin more than 0.05 ns off the aim, moves the cell
+0.11 to 0.19 ns off the ``os`` leads. The aim is 0.525 ns ahead of the core registers' mean, the
+window's middle, on the routed layout. The tree stage aims each kind of pin
+higher by what routing took off that kind on pass-22, from the tree stage's
+placement parasitics to sign-off's extraction, as a mean over its 13 pins:
+``A_CLK`` 0.033 ns higher (the pins lost 0.005 to 0.050 ns), ``A_BIST_CLK``
+0.069 ns higher (0.008 to 0.140 ns; the collar's ``sg13g2_slgcp_1`` drives
+its routed output 0.03 to 0.045 ns slower on every pin). With these
+allowances pass-22's sign-off leads would have been 0.471 to 0.566 ns and
+0.486 to 0.596 ns. ``flow/clock_balance.tcl`` then delays each pin to its
+tree-stage aim, 0.558 or 0.594 ns ahead of the core registers' mean, as the
+clock-tree check measures it on the legalized database, and ``sg13g2_buf_2``
+trims bring any lead more than 0.04 ns over that aim down to at most 0.03 ns
+under it; no step of the tree stage raises a lead. The timing ECO measures
+the leads again with the extracted layout against 0.525 ns and, for a pin
+whose lead lies outside 0.46 to 0.59 ns, moves the cell
 that drives that pin alone one place along ``sg13g2_dlygate4sd3_1``,
 ``_sd2_1``, ``_sd1_1``, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``, ``_16``;
 where no cell drives the pin alone, or its cell is at the end of that
@@ -583,6 +592,14 @@ on Metal2 and Metal3), so it still needs a strong driver, which the slew and
 capacitance repair choose. The kit has no
 larger ``o21ai``, ``nand3`` or ``nand4`` than size 1 (about 15 ns/pF of output
 slew at the slow corner), so only a buffer can shorten the load of such a gate.
+The timing ECO gives such gates an ``sg13g2_buf_8`` beside them by their
+extracted slew: every single- or double-strength driver over 1.5 ns before
+repair, and after setup repair each one on a path still under 0.23 ns of
+setup slack (the repair margin and 0.15 ns) whose slew exceeds 0.5 ns and
+whose net spans more than 100 um. Pass-22 missed setup on lane 4's
+``product[24]`` by 0.041 ns, with 0.86 ns of the path in its last gate, an
+``sg13g2_xnor2_1`` driving 236 um to the register at 1.05 ns of slew, which
+also took the register's setup time from 0.33 to 0.57 ns.
 
 Test
 ----

@@ -1,5 +1,6 @@
 # usage (from flow/clock_tree_edits.tcl and flow/post_cts.tcl, in a session of its own):
-#   ODB=snapshot.odb EDITS=edits.tcl STEP=registers|srams [LEAD=0.525] openroad -exit -no_init -no_splash flow/clock_balance.tcl
+#   ODB=snapshot.odb EDITS=edits.tcl STEP=registers|srams [LEAD=0.525] [LEAD_GATE=0.525] \
+#     openroad -exit -no_init -no_splash flow/clock_balance.tcl
 # Balances the clock trees of a snapshot as the project's clock-tree check
 # times them (slow corner, functional mode, the platform's placement
 # parasitics, derates off), and writes the edits as Tcl for the flow to replay
@@ -13,8 +14,8 @@
 # the tree's latest, from the root down, so that one delay serves every
 # register below it.
 # STEP=srams: each SRAM clock pin (A_CLK, and A_BIST_CLK through its gate) is
-# delayed until it leads the core registers' mean by LEAD, within the step
-# that the check tolerates.
+# delayed until it leads the core registers' mean by LEAD (A_CLK) or
+# LEAD_GATE (A_BIST_CLK), within the step that the check tolerates.
 # Delays are chains of delay cells and buffers whose delay in place is
 # measured after each round; the rounds follow the changes that a new cell
 # makes to its neighbours' slew.
@@ -30,6 +31,7 @@ foreach name {ODB EDITS STEP} {
 }
 set step $::env(STEP)
 set lead [expr {[info exists ::env(LEAD)] ? $::env(LEAD) : 0.525}]
+set ::lead_gate [expr {[info exists ::env(LEAD_GATE)] ? $::env(LEAD_GATE) : $lead}]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views [list $library/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -111,8 +113,17 @@ proc tree_nodes {mux} {
   return [list $root $nodes $order]
 }
 
+# what a sink's arrival is judged by: its arrival plus the offset, or for an
+# A_BIST_CLK pin plus LEAD_GATE
+proc sink_offset {pin offset} {
+  if {[string match */A_BIST_CLK [get_full_name $pin]]} {
+    return $::lead_gate
+  }
+  return $offset
+}
+
 # the latest sink below each driver pin: a register's arrival, or for
-# STEP=srams an SRAM pin's arrival plus the lead
+# STEP=srams an SRAM pin's arrival plus its lead
 proc spans {nodes order kind offset} {
   set spans [dict create]
   foreach name [lreverse $order] {
@@ -123,7 +134,7 @@ proc spans {nodes order kind offset} {
       if {$type eq $kind} {
         set value [arrival $pin]
         if {$value ne ""} {
-          set value [expr {$value + $offset}]
+          set value [expr {$value + [sink_offset $pin $offset]}]
         }
       } elseif {$type eq "node" && [dict exists $spans [get_full_name $output]]} {
         set value [dict get $spans [get_full_name $output]]
@@ -253,7 +264,7 @@ proc pad_round {tree kind offset target} {
       if {$type eq $kind} {
         set value [arrival $pin]
         if {$value ne ""} {
-          dict set sink_arrival [get_full_name $pin] [expr {$value + $offset}]
+          dict set sink_arrival [get_full_name $pin] [expr {$value + [sink_offset $pin $offset]}]
         }
       }
     }

@@ -337,12 +337,20 @@ proc clock_pad {name pin chain} {
     add_buffer $master $stem $location $input $delayed
   }
 }
+# The lead that the tree stage aims an SRAM clock pin at (kind clock: A_CLK;
+# gate: A_BIST_CLK): the specification's aim, which the ECO measures on the
+# routed database, plus what routing takes off that kind of pin
+# (flow/cts.mk)
+proc sram_tree_aim {kind} {
+  set loss [expr {$kind eq "clock" ? $::env(SRAM_CLOCK_ROUTE_LOSS) : $::env(SRAM_GATE_ROUTE_LOSS)}]
+  return [format %.3f [expr {$::env(SRAM_CLOCK_LEAD) + $loss}]]
+}
 proc clock_balance {step} {
   set snapshot $::env(RESULTS_DIR)/4_1_clock_balance.odb
   set edits $::env(RESULTS_DIR)/4_1_clock_balance_$step.tcl
   write_db $snapshot
   set status [catch {exec env ODB=$snapshot {*}[lmap name {LEAF_SIZES BALANCE_ROUNDS} {
-      expr {[info exists ::env($name)] ? "$name=$::env($name)" : [continue]}}] EDITS=$edits STEP=$step LEAD=$::env(SRAM_CLOCK_LEAD) \
+      expr {[info exists ::env($name)] ? "$name=$::env($name)" : [continue]}}] EDITS=$edits STEP=$step LEAD=[sram_tree_aim clock] LEAD_GATE=[sram_tree_aim gate] \
     openroad -exit -no_init -no_splash $::env(RODNA_ROOT)/flow/clock_balance.tcl 2>@1} output]
   file delete $snapshot
   foreach line [split $output \n] {

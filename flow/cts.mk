@@ -37,4 +37,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export RODNA_SDC = $(RODNA_ROOT)/constraints/rodna_dcd.sdc
 export HOLD_SLACK_MARGIN = 0.05
 # the SRAM clock pins lead the registers' mean by this much at the slow corner
+# (the middle of the specification's 0.45 to 0.6 ns window), as the ECO
+# measures them on the routed database
 export SRAM_CLOCK_LEAD = 0.525
+# The tree stage aims each kind of pin higher by what routing took off it on
+# pass-22, from the tree stage (placement parasitics) to sign-off's
+# extraction, the mean over the kind's 13 pins: A_CLK 0.033 ns (0.005 to
+# 0.050), A_BIST_CLK 0.069 ns (0.008 to 0.140), whose collar's
+# sg13g2_slgcp_1 drives its routed output 0.03 to 0.045 ns slower on every
+# pin. Pass-22's sign-off leads with these added lie at 0.471 to 0.566 ns
+# (A_CLK) and 0.486 to 0.596 ns (A_BIST_CLK).
+export SRAM_CLOCK_ROUTE_LOSS = 0.033
+export SRAM_GATE_ROUTE_LOSS = 0.069

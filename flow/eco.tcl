@@ -438,6 +438,74 @@ proc isolate_weak_drivers {slew_limit} {
   return $added
 }
 
+# Half-perimeter of the bounding box of a net's pins, in um.
+proc net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+                 ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+}
+
+# Weak drivers of long nets on the paths that setup repair leaves under
+# slack_limit: each single- or double-strength gate or register output on
+# such a path whose slew exceeds slew_limit and whose net spans more than
+# span_limit um takes an sg13g2_buf_8 beside it. Pass-22's sign-off missed
+# setup on lane 4's product[24] path by 0.041 ns, and 0.86 ns of it was its
+# last gate, an sg13g2_xnor2_1 driving 236 um to the register (80 fF, 1.05
+# ns of slew, which also took the register's setup time from 0.33 to 0.57
+# ns); the ECO's repair had swapped pins on it in three rounds. The 13
+# endpoints under 0.23 ns there had 14 such drivers, on nets of 147 to 599
+# um. The spans keep the choice to long nets: pass-11's isolation on the
+# failing paths after repair, by slew alone, chose drivers of short nets and
+# lost 0.28 ns. This runs after setup repair, since the session keeps the
+# extracted wire on the driver's side of a new buffer until the nets are
+# routed again (read on pass-22's database: the buffer added 0.36 ns there
+# and took nothing off), so that repair, seeing only a slower path, would
+# undo it.
+proc isolate_path_drivers {slack_limit slew_limit span_limit} {
+  set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+  set round 1
+  while {[lsearch -glob $names eco_${round}_path_*] >= 0} {
+    incr round
+  }
+  set drivers [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_limit]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![regexp {^sg13g2_.*_[12]$} $master] || [string match *dlygate* $master]} continue
+      if {[get_property $pin slew_max] <= $slew_limit} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [net_span $net] <= $span_limit} continue
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  set added 0
+  dict for {name pin} $drivers {
+    set slew [get_property $pin slew_max]
+    set span [net_span [[sta::sta_to_db_pin $pin] getNet]]
+    if {[isolate_driver $pin eco_${round}_path_$added]} {
+      puts [format "eco: %s, slew %.3f ns, %.0f um of net, isolated" $name $slew $span]
+      incr added
+    }
+  }
+  puts "eco: set $round, [llength $ends] endpoints under $slack_limit ns, $added weak drivers of long nets on their paths isolated behind sg13g2_buf_8"
+  return $added
+}
+
 proc report_slack {label} {
   puts "eco: slack $label"
   report_worst_slack -max -digits 3
@@ -530,14 +598,19 @@ foreach entry $tree_faster {
 puts "eco: core tree, [llength $tree_cells] delay cells taken out, $resized made faster"
 set added 0
 # ECO_SRAM_TRIMS=0 leaves the branch as it is (a round on a database whose
-# leads an earlier round has already measured). Otherwise a pin whose lead is
-# more than 0.05 ns off the aim takes one fine step: the cell that drives it
+# leads an earlier round has already measured). Otherwise a pin whose lead
+# lies outside 0.46 to 0.59 ns (the specification's window less 0.01 ns a
+# side) takes one fine step: the cell that drives it
 # alone (the last cell of its delay chain, set at the tree stage) moves one
 # place along the ladder below, later for a lead too large and earlier for
 # one too small. A pin with no cell of its own, or whose cell is at the
 # ladder's end, takes its step on a cell that it shares (shared_steps).
 # The ladder ends at sg13g2_buf_16, the branch's trunk cell: pass-22's
-# low leads hung on repeaters and gap buffers of sg13g2_buf_8.
+# low leads hung on repeaters and gap buffers of sg13g2_buf_8. A pin inside
+# the window takes no step: a step moves its pins by -0.020 to +0.089 ns
+# once the stepped cell's net is routed again, and on pass-23 the third
+# round's steps of pins at 0.453 to 0.475 ns (inside, but more than 0.05 ns
+# under the aim) took wc_y1's A_CLK pins from 0.463 to 0.443 ns.
 set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set unstepped {}
 set stepped_pins {}
@@ -545,7 +618,7 @@ if {![info exists ::env(ECO_SRAM_TRIMS)] || $::env(ECO_SRAM_TRIMS)} {
   dict for {macro pins} $leads {
     foreach pin {clock gate} {
       set lead [dict get $leads $macro $pin]
-      if {abs($lead - $aim) <= 0.05} continue
+      if {$lead >= 0.46 && $lead <= 0.59} continue
       set iterm [[$block findInst $macro.u_macro] findITerm A_CLK]
       if {$pin eq "gate"} {
         set iterm [[$block findInst $macro\_collar.u_macro_clock_gate.u_cell] findITerm CLK]
@@ -700,6 +773,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered macro outputs buffered at the pin"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+isolate_path_drivers [expr {$::env(ECO_SETUP_MARGIN) + 0.15}] 0.5 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after repair, before legalizing"
 

@@ -141,7 +141,11 @@ clock_balance srams
 # session both corners and the flow's constraints are loaded, which moved
 # some leads by 0.3 ns against that measure, and pass-21's trims, measured
 # where they had been put down, lost 0.02 to 0.065 ns once legalized.
-set aim $::env(SRAM_CLOCK_LEAD)
+# Each kind of pin is aimed at the tree stage's aim for it (sram_tree_aim in
+# flow/clock_tree_edits.tcl), which allows for what routing takes off.
+set aim(clock) [sram_tree_aim clock]
+set aim(gate) [sram_tree_aim gate]
+puts "sram clocks: tree-stage aims A_CLK $aim(clock) ns, A_BIST_CLK $aim(gate) ns"
 set added 0
 set step 0.11
 
@@ -190,8 +194,8 @@ for {set round 0} {$round < 5} {incr round} {
   dict for {side names} $sides {
     foreach pin {clock gate} {
       set least [tcl::mathfunc::min {*}[lmap name $names {set ::sram_lead([short_name $name],$pin)}]]
-      set count [expr {int(floor(($least - $aim + 0.03) / $step))}]
-      if {$least > $aim + 0.05 && $count >= 1} {
+      set count [expr {int(floor(($least - $aim($pin) + 0.03) / $step))}]
+      if {$least > $aim($pin) + 0.05 && $count >= 1} {
         set stem [expr {$pin eq "clock" ? "sram_clock_${side}_trim_$round" : "sram_clock_${side}_gate_trim_$round"}]
         delay_pin [$side_buffer($side,$pin) findITerm A] $stem $count
         incr changed
@@ -209,8 +213,8 @@ for {set round 5} {$round < 10} {incr round} {
   dict for {name pins} $::sram_macros {
     foreach pin {clock gate} {
       set lead $::sram_lead([short_name $name],$pin)
-      set count [expr {int(floor(($lead - $aim + 0.03) / $step))}]
-      if {$lead > $aim + 0.04 && $count >= 1} {
+      set count [expr {int(floor(($lead - $aim($pin) + 0.03) / $step))}]
+      if {$lead > $aim($pin) + 0.04 && $count >= 1} {
         delay_pin [dict get $pins $pin] sram_clock_[string map {. _ / _} $name]_${pin}_trim_$round $count
         incr changed
         incr added $count
