@@ -468,15 +468,20 @@ the leads that the tree stage had set; release 1.1's first runs (pass-18 to
 pass-21) still ran the east side's wire down the inner edge of the ``cq``
 stack and across ``os_1``, which reaches 188 um further in, and routing took
 0.11 to 0.19 ns off the ``os`` leads. The aim is 0.525 ns ahead of the core registers' mean, the
-window's middle, on the routed layout. The tree stage aims each kind of pin
-higher by what routing took off that kind on pass-22, from the tree stage's
-placement parasitics to sign-off's extraction, as a mean over its 13 pins:
-``A_CLK`` 0.033 ns higher (the pins lost 0.005 to 0.050 ns), ``A_BIST_CLK``
-0.069 ns higher (0.008 to 0.140 ns; the collar's ``sg13g2_slgcp_1`` drives
-its routed output 0.03 to 0.045 ns slower on every pin). With these
-allowances pass-22's sign-off leads would have been 0.471 to 0.566 ns and
-0.486 to 0.596 ns. ``flow/clock_balance.tcl`` then delays each pin to its
-tree-stage aim, 0.558 or 0.594 ns ahead of the core registers' mean, as the
+window's middle, on the routed layout. The branch's buffers and its runs
+along a stack stand 30 um from the macros (20 um beyond the gaps' inner
+edge): on pass-22 the runs beside a macro's edge (the west side's at
+x = 929 um, 9 um from the stack, and the east side's run to the ``os`` gap,
+6 um from ``os_1``) routed 0.06 and 0.075 ns slower, relative to the
+registers, than the tree stage had estimated, where the branch's other
+stages lost 0.02 to 0.03 ns. The tree stage aims each kind of pin higher by
+what routing took off that kind on pass-22, from the tree stage's placement
+parasitics to sign-off's extraction, as a mean over its 13 pins: ``A_CLK``
+0.033 ns (the pins lost 0.005 to 0.050 ns), ``A_BIST_CLK`` 0.045 ns (0.008
+to 0.140 ns, 0.069 on average, and 0.049 without the edge runs' excess; the
+collar's ``sg13g2_slgcp_1`` drives its routed output 0.03 to 0.045 ns slower
+on every pin). ``flow/clock_balance.tcl`` then delays each pin to its
+tree-stage aim, 0.558 or 0.570 ns ahead of the core registers' mean, as the
 clock-tree check measures it on the legalized database, and ``sg13g2_buf_2``
 trims bring any lead more than 0.04 ns over that aim down to at most 0.03 ns
 under it; no step of the tree stage raises a lead. The timing ECO measures

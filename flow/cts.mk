@@ -40,12 +40,14 @@ export HOLD_SLACK_MARGIN = 0.05
 # (the middle of the specification's 0.45 to 0.6 ns window), as the ECO
 # measures them on the routed database
 export SRAM_CLOCK_LEAD = 0.525
-# The tree stage aims each kind of pin higher by what routing took off it on
-# pass-22, from the tree stage (placement parasitics) to sign-off's
-# extraction, the mean over the kind's 13 pins: A_CLK 0.033 ns (0.005 to
-# 0.050), A_BIST_CLK 0.069 ns (0.008 to 0.140), whose collar's
-# sg13g2_slgcp_1 drives its routed output 0.03 to 0.045 ns slower on every
-# pin. Pass-22's sign-off leads with these added lie at 0.471 to 0.566 ns
-# (A_CLK) and 0.486 to 0.596 ns (A_BIST_CLK).
+# The tree stage aims each kind of pin higher by what routing takes off it,
+# read on pass-22 from the tree stage (placement parasitics) to sign-off's
+# extraction: A_CLK lost 0.005 to 0.050 ns, 0.033 on average; A_BIST_CLK
+# 0.008 to 0.140 ns, 0.069 on average, whose collar's sg13g2_slgcp_1 drives
+# its routed output 0.03 to 0.045 ns slower on every pin. Four of those
+# A_BIST_CLK pins (wc_c's and os's) lost 0.06 to 0.075 ns more on runs
+# beside a macro's edge, which the branch now keeps 30 um off
+# (flow/post_cts.tcl); without that excess the kind's mean is 0.049 ns, and
+# the gate pins are aimed 0.045 ns higher.
 export SRAM_CLOCK_ROUTE_LOSS = 0.033
-export SRAM_GATE_ROUTE_LOSS = 0.069
+export SRAM_GATE_ROUTE_LOSS = 0.045

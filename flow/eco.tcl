@@ -502,7 +502,7 @@ proc isolate_path_drivers {slack_limit slew_limit span_limit} {
       incr added
     }
   }
-  puts "eco: set $round, [llength $ends] endpoints under $slack_limit ns, $added weak drivers of long nets on their paths isolated behind sg13g2_buf_8"
+  puts "eco: set $round, [llength $ends] endpoints under [format %.3f $slack_limit] ns, $added weak drivers of long nets on their paths isolated behind sg13g2_buf_8"
   return $added
 }
 

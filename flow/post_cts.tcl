@@ -63,6 +63,20 @@ proc pin_gap {iterm} {
   error "sram clocks: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies in no gap between macros"
 }
 set spacing [expr {200 * $dbu}]
+# The branch's buffers and its runs up and down a stack stand 20 um further
+# from the stack than the gaps' inner edge (10 um from the macros), 30 um
+# from them. On pass-22 the runs at the edge routed slower than the tree
+# stage had estimated, relative to the registers: the west side's run from
+# y = 709 to 898 um at x = 929 um (the stack's edge at 920 um) by 0.06 ns,
+# and the east side's run down to the os gap at x = 1677 um, beside os_1's
+# edge at 1683 um, by 0.075 ns, against 0.02 to 0.03 ns for the branch's
+# other stages; their A_BIST_CLK leads lost 0.14 and 0.11 ns.
+proc branch_x {edge} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set shift [expr {20 * [$block getDbUnitsPerMicron]}]
+  return [expr {$edge < ([$die xMin] + [$die xMax]) / 2 ? $edge + $shift : $edge - $shift}]
+}
 set sides [dict create]
 dict for {name pins} $::sram_macros {
   set g [pin_gap [dict get $pins clock]]
@@ -81,7 +95,7 @@ dict for {side names} $sides {
   }
   set heights [lsort -real [lmap g $gap_list {expr {([lindex $::clock_gaps $g 1] + [lindex $::clock_gaps $g 3]) / 2.0}}]]
   set center_y [lindex $heights [expr {[llength $heights] / 2}]]
-  set center_x [lindex $::clock_gaps [lindex $gap_list 0] 4]
+  set center_x [branch_x [lindex $::clock_gaps [lindex $gap_list 0] 4]]
 
   # repeaters down from the root, then across to the stack's inner edge
   lassign $root_location root_x root_y
@@ -111,7 +125,7 @@ dict for {side names} $sides {
     foreach g $gap_list {
       set gap_net [clock_net sram_clock_${side}${suffix}_gap_$g]
       set gap_y [expr {([lindex $::clock_gaps $g 1] + [lindex $::clock_gaps $g 3]) / 2}]
-      add_buffer sg13g2_buf_8 sram_clock_${side}${suffix}_gap_${g}_buffer [list [lindex $::clock_gaps $g 4] $gap_y] $side_net $gap_net
+      add_buffer sg13g2_buf_8 sram_clock_${side}${suffix}_gap_${g}_buffer [list [branch_x [lindex $::clock_gaps $g 4]] $gap_y] $side_net $gap_net
       lappend side_nets $gap_net
       foreach name $names {
         set iterm [dict get $::sram_macros $name $pin]
