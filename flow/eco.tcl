@@ -506,6 +506,118 @@ proc isolate_path_drivers {slack_limit slew_limit span_limit} {
   return $added
 }
 
+# Nets whose extracted resistor network does not join all of their pins, read
+# from a SPEF file. Pass-24's sign-off failed its parasitics check on one
+# such net, net2030 (a tie cell's net to wc_y0_f's byte masks and a collar
+# register's RESET_B): the extraction left RESET_B's via stack on a node of
+# its own, while the router and LVS found the net joined. This extraction,
+# the same OpenRCX with the same rules, shows it too, and the net is routed
+# again.
+proc split_nets {spef} {
+  set file [open $spef]
+  set names [dict create]
+  set split {}
+  set net ""
+  set section ""
+  while {[gets $file line] >= 0} {
+    if {$section eq "map"} {
+      if {[regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
+        dict set names $key $name
+        continue
+      }
+      if {![regexp {^\*(D_NET|PORTS|POWER_NETS|GROUND_NETS)} $line]} {
+        continue
+      }
+      set section ""
+    }
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+      continue
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> key]} {
+      set net $key
+      set pins {}
+      array unset parent
+      set section conn
+      continue
+    }
+    if {$net eq ""} continue
+    if {[regexp {^\*(CONN|CAP|RES)} $line -> part]} {
+      set section [string tolower $part]
+      continue
+    }
+    if {[string match {\*END*} $line]} {
+      if {[array size parent] && [llength $pins] > 1} {
+        set roots {}
+        foreach pin $pins {
+          set node $pin
+          while {$parent($node) ne $node} {
+            set node $parent($node)
+          }
+          if {$node ni $roots} {
+            lappend roots $node
+          }
+        }
+        if {[llength $roots] > 1} {
+          lappend split [string map {\\ {}} [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]]
+        }
+      }
+      set net ""
+      set section ""
+      continue
+    }
+    if {$section eq "conn" && [regexp {^\*[IP]\s+(\S+)} $line -> pin]} {
+      lappend pins $pin
+      if {![info exists parent($pin)]} {
+        set parent($pin) $pin
+      }
+    } elseif {$section eq "res" && [regexp {^\d+\s+(\S+)\s+(\S+)\s+\S+} $line -> a b]} {
+      foreach node [list $a $b] {
+        if {![info exists parent($node)]} {
+          set parent($node) $node
+        }
+      }
+      while {$parent($a) ne $a} {
+        set a $parent($a)
+      }
+      while {$parent($b) ne $b} {
+        set b $parent($b)
+      }
+      if {$a ne $b} {
+        set parent($a) $b
+      }
+    }
+  }
+  close $file
+  return $split
+}
+
+# Macro outputs whose net carries at least share of the macros' capacitance
+# limit (0.064 pF at the slow corner in the kit's Liberty of all three SRAMs),
+# by this extraction. Pass-24's sign-off read cq_0's A_DOUT[27] at 64.99 fF
+# (220 um of wire to a repair buffer), where the ECO's own rounds had found
+# no pin over the limit.
+proc macro_outputs_near_limit {share} {
+  set near {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      sta::redirect_string_begin
+      report_net -digits 5 [get_full_name $net]
+      set report [sta::redirect_string_end]
+      if {![regexp {Total capacitance:\s*(?:[0-9.eE+-]+-)?([0-9.eE+]+)} $report -> total]} {
+        error "eco: no total capacitance for [get_full_name $net]\n$report"
+      }
+      if {$total >= $share * 0.064} {
+        lappend near [list $pin $total]
+      }
+    }
+  }
+  return $near
+}
+
 proc report_slack {label} {
   puts "eco: slack $label"
   report_worst_slack -max -digits 3
@@ -555,6 +667,12 @@ dict for {macro pins} $leads {
     }
   }
 }
+# nets to route again for their extraction, and macro outputs near their
+# capacitance limit (within 5%)
+set split [split_nets $::spef]
+puts "eco: [llength $split] nets whose extracted network is split: [lrange $split 0 9]"
+set near_outputs [macro_outputs_near_limit 0.95]
+puts "eco: [llength $near_outputs] macro outputs at 95% of their capacitance limit or more"
 # ECO_TREE_TRIMS=0 (the fourth round, whose edits no later round measures)
 # leaves the core tree as it is; otherwise it is read and trimmed below
 set tree_cells {}
@@ -572,10 +690,11 @@ if {[info exists ::env(ECO_SKIP_CLEAN)] && $::env(ECO_SKIP_CLEAN)} {
   set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "eco: extracted, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d SRAM leads outside the window" \
-    $setup $hold $slews $caps $leads_off]
+  puts [format "eco: extracted, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d SRAM leads outside the window, %d split nets, %d macro outputs near their limit" \
+    $setup $hold $slews $caps $leads_off [llength $split] [llength $near_outputs]]
   if {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= $::env(ECO_HOLD_MARGIN) - 0.001 &&
-      $slews == 0 && $caps == 0 && $leads_off == 0 && ![llength $tree_cells] && ![llength $tree_faster]} {
+      $slews == 0 && $caps == 0 && $leads_off == 0 && ![llength $tree_cells] && ![llength $tree_faster] &&
+      ![llength $split] && ![llength $near_outputs]} {
     puts "eco: nothing to repair, no edit made"
     return
   }
@@ -744,32 +863,24 @@ dict for {name driver} $drivers {
 }
 puts "eco: $sized drivers of macro inputs made stronger"
 
-# A macro output over its capacitance limit in this extraction gets a buffer of
-# its own at the pin. On pass-18 cq_0's A_DOUT[27] drove 220 um of wire to a
-# repair buffer that placement had put beyond the next macro column: 66.41 fF
-# against the macro's 64 fF at the slow corner, which repair_design, timing
-# the net by its own estimate, did not see in three rounds.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set report [sta::redirect_string_end]
-set over {}
-foreach line [split $report \n] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    lappend over $name
-  }
-}
+# A macro output at 95% of its capacitance limit or more in this extraction
+# gets a buffer of its own at the pin. On pass-18 cq_0's A_DOUT[27] drove
+# 220 um of wire to a repair buffer that placement had put beyond the next
+# macro column: 66.41 fF against the macro's 64 fF at the slow corner, which
+# repair_design, timing the net by its own estimate, did not see in three
+# rounds. Up to pass-24 only pins over the limit took one; pass-24's
+# sign-off read the same pin at 64.99 fF, which the rounds had read under it.
+# The nets are read before the repairs above, which time changed nets by
+# estimate.
 set buffered 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    if {[get_full_name $pin] ni $over} continue
-    set index 0
-    while {[$block findInst eco_macro_output_${index}_buffer] ne "NULL"} {
-      incr index
-    }
-    incr buffered [isolate_driver $pin eco_macro_output_$index]
-    puts "eco: [get_full_name $pin] over its capacitance limit, buffered at the pin"
+foreach entry $near_outputs {
+  lassign $entry pin total
+  set index 0
+  while {[$block findInst eco_macro_output_${index}_buffer] ne "NULL"} {
+    incr index
   }
+  incr buffered [isolate_driver $pin eco_macro_output_$index]
+  puts [format "eco: %s at %.2f fF, buffered at the pin" [get_full_name $pin] [expr {$total * 1000}]]
 }
 puts "eco: $buffered macro outputs buffered at the pin"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -807,7 +918,7 @@ set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]}]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net] || $name in $split}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -854,6 +965,8 @@ if {[llength $unrouted]} {
 
 extract
 report_slack after
+set split_after [split_nets $::spef]
+puts "eco: after routing, [llength $split_after] nets whose extracted network is split: [lrange $split_after 0 9]"
 dict for {macro pins} [measure_leads] {
   puts [format "eco: %s lead after A_CLK %.3f A_BIST_CLK %.3f ns" $macro [dict get $pins clock] [dict get $pins gate]]
 }
