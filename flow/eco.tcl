@@ -809,6 +809,48 @@ dict for {macro pins} $leads {
   incr local
 }
 puts "eco: $local A_CLK pins given a buffer of their own"
+# A split net that a tie cell drives: each standard-cell input on it takes a
+# tie cell of its own beside it, so that its route changes. Routed again as
+# it was, pass-24's net2030 (an sg13g2_tiehi to wc_y0_f's byte masks, four
+# antenna diodes and a collar register's RESET_B) came back with the same
+# via stack at RESET_B and the same split (pass-24e). A split net of any
+# other driver is only routed again.
+set tie_loads 0
+foreach name $split {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: split net $name is not in the database"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_tie(hi|lo)$} [[[$driver getInst] getMaster] getName]]} continue
+  set tie_master [[$driver getInst] getMaster]
+  set tie_output [[$driver getMTerm] getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [[$load getMaster] getName] eq "sg13g2_antennanp"} continue
+    set index 0
+    while {[$block findInst eco_tie_$index] ne "NULL"} {
+      incr index
+    }
+    set tie [odb::dbInst_create $block $tie_master eco_tie_$index]
+    set tie_net [odb::dbNet_create $block eco_tie_${index}_net]
+    lassign [$load getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $tie_net
+    [$tie findITerm $tie_output] connect $tie_net
+    puts "eco: [$load getName]/[[$iterm getMTerm] getName] on split net $name, a tie cell of its own (eco_tie_$index)"
+    incr tie_loads
+  }
+}
+puts "eco: $tie_loads loads of split tie nets given a tie cell of their own"
 # global_connect skips cells marked dont_touch: pass-8's test-clock delay
 # cells, kept after the tree, reached sign-off with no supply
 set kept {}
