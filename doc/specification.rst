@@ -606,6 +606,16 @@ whose net spans more than 100 um. Pass-22 missed setup on lane 4's
 ``sg13g2_xnor2_1`` driving 236 um to the register at 1.05 ns of slew, which
 also took the register's setup time from 0.33 to 0.57 ns.
 
+Each ECO round also reads its extraction for two things that sign-off
+judges and the rounds' own checks missed on pass-24: a net whose extracted
+resistor network does not join all of its pins is routed again, and each
+standard-cell input on such a net that a tie cell drives takes a tie cell of
+its own (pass-24's ``net2030``, whose ``RESET_B`` via stack the extraction
+left on a node of its own, came back the same when only routed again); and
+a macro output whose net carries 95% of the macros' 64 fF limit or more
+gets a buffer at the pin (pass-24's ``cq_0`` ``A_DOUT[27]``, 64.99 fF at
+sign-off).
+
 Test
 ----
 

@@ -307,6 +307,56 @@ Runs
      - not judged
      - not read
      - not read
+   * - trial t24e
+     - acc6188's ECO, one round on pass-22's database
+     - ECO round, routed (no GDS)
+     - +0.103 (extracted, flow)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - not judged
+     - not read
+     - not read
+   * - pass-24
+     - 6be4fa6, clean checkout
+     - GDS, ``make signoff`` (SIGNOFF FAIL: parasitics, electrical)
+     - +0.259 (extracted, sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (deck and router)
+     - 80,139
+     - 1.330
+   * - pass-24e
+     - f97210e's ECO, two rounds on pass-24's database
+     - GDS, sign-off
+     - +0.259 (extracted, sign-off)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (deck and router)
+     - not read
+     - not read
+   * - pass-25
+     - 6be4fa6 with a tree-stage trim rule (not on main)
+     - stopped in detailed routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - not judged
+     - not read
+     - not read
+   * - pass-26
+     - f97210e, clean checkout
+     - detailed routing when recorded (running)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not judged
+     - not read
+     - not read
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -319,4 +369,5 @@ recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 (pass-15 too), ``pass_16.rst`` (pass-16e too), ``pass_17.rst``, ``pass_18_trials.rst``
 (the clock-tree trials of release 1.1), ``pass_18.rst``, ``pass_19.rst``,
 ``pass_20.rst``, ``pass_21.rst`` (the ECO trials too), ``pass_22.rst`` (trial
-t22 and pass-23 too) and ``correlation.rst``.
+t22 and pass-23 too), ``pass_24.rst`` (trials t24 and t24e, pass-24e, pass-25
+and pass-26 too) and ``correlation.rst``.

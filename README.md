@@ -88,28 +88,60 @@ Changes since release 1.0 (652bdaa):
   `worst_paths.tcl`, `sram_lead_needs.tcl`, `antenna_diodes.tcl` and
   `stage_digests.tcl`; the specification's clock-tree and SRAM clock sections
 
-## Since release 1.1: the SRAM clock leads
+## Since release 1.1: the SRAM clock leads and the setup margin
 
-Main carries three changes since release 1.1, aimed at the SRAM clock leads
-(`runs/pass_22.rst`); none is released, and main's HEAD has no signed-off run:
+Main carries changes since release 1.1 (2259f07) that close the SRAM clock
+leads and the 1% setup margin on a full run, but no commit since 2259f07 has
+a signed-off run yet, so release 1.1 stays at 2259f07. Records:
+`runs/pass_22.rst` (pass-22, pass-23) and `runs/pass_24.rst` (pass-24,
+pass-24e, the trials and pass-26).
 
-- f42e48b: the SRAM clock branch's runs turn clear of the macros (release
-  1.1's run to the `os` gap crossed `os_1`, and routing took 0.11 to 0.19 ns
-  off the `os` leads), and the tree stage measures the leads on the legalized
-  database. Its clean-checkout run, pass-22, printed **SIGNOFF FAIL** on one
-  setup endpoint (-0.041 ns on lane 4's `product[24]`, the path that bounds
-  release 1.1 at +0.111 ns); 28 checks passed, the hand-off passed, and 16 of
-  26 leads lie inside the window (0.417 to 0.533 ns, against 0.324 to 0.544 ns).
-- 808b171: the ECO steps a cell that several pins share where no cell
-  drives a pin alone. Run as pass-23 (a clone of 808b171 with an ECO change
-  that was then taken back), all 26 leads lay inside the window after its
-  second round, for the first time, and two fell out again in its third
-  (0.443 ns); the run stopped in its fourth round (`RSZ-0074` in
-  `repair_timing`, without pin swaps), so it has no sign-off.
-- 1309d11 takes that ECO change (no pin swaps) back.
+- f42e48b, 808b171: the branch's runs turn clear of the macros, the tree
+  stage measures the leads legalized, and the ECO steps a cell that several
+  pins share (pass-22, pass-23).
+- 6be4fa6: the branch's buffers and runs stand 30 um from the macros (runs
+  beside a macro's edge had lost 0.06 to 0.075 ns once routed); the tree
+  stage aims each kind of pin higher by what routing takes off it; the ECO
+  steps only pins outside 0.46 to 0.59 ns; and after its setup repair the
+  ECO buffers weak drivers of long nets on paths under 0.23 ns (pass-22's
+  setup miss was an `sg13g2_xnor2_1` driving 236 um at 1.05 ns of slew).
+  Its clean-checkout run, **pass-24, printed SIGNOFF FAIL** on two items,
+  with 27 checks passed: the extraction's network of one tie net is split
+  (`parasitics`; the router, LVS and the antenna check find the net joined),
+  and one macro output carries 64.99 fF against 64 (`electrical`). On the
+  same run setup is +0.259 ns at the slow corner and hold +0.050 ns at the
+  fast, all 26 SRAM clock leads lie inside the window (0.486 to 0.579 ns),
+  the core tree spans 0.327 ns and the fabric tree 0.155 ns, power is
+  114.74 mW (clock network 42.18 mW) and there are 741 hold buffers
+  (0.91%); the project's steps all pass, the clock-tree check among them.
+- 3cd1043, f97210e: the ECO routes again any net whose extracted network is
+  split, gives each standard-cell input of a split tie net a tie cell of its
+  own, and buffers a macro output at 95% of its capacitance limit.
+  Two ECO rounds more with them on a copy of pass-24's build folder
+  (pass-24e, not a clean checkout) gave a database on which every sign-off
+  check passes: 29 passed, with setup +0.259 ns and hold +0.050 ns; the run
+  printed SIGNOFF FAIL on `record` alone, since its figures (setup
+  +0.259 ns, 1,540 excepted endpoints) lie outside the tolerances of the
+  figures recorded from release 1.1 (+0.111 ns, 1,576) in `runs/signoff.csv`.
+- Pass-26, `make signoff` from a clean checkout of f97210e (main's flow),
+  started at 11:20 at eight threads, had reached detailed routing when
+  this README was written (its stages through global routing equal
+  pass-24's by content); it has no verdict, and it is the run that can
+  sign off the leads and the margin.
 
-The leads' target and the setup margin of 1% are open on these commits; what
-pass-22 and pass-23 showed is in their record.
+| target (issue of release 1.1) | specification | release 1.1 (pass-21) | pass-24 (6be4fa6) | |
+|---|---|---|---|---|
+| core clock tree skew | every register within 0.365 ns, latest at most 3.407 ns | 0.330 ns, latest 3.196 ns | 0.327 ns (2.933 to 3.261 ns) | met |
+| fabric tree skew | within 0.50 ns | 0.176 ns | 0.155 ns (1.807 to 1.962 ns) | met |
+| SRAM clock leads | all 26 pins 0.45 to 0.6 ns ahead, slow corner | 11 inside (0.324 to 0.544 ns) | 26 inside (0.486 to 0.579 ns) | met on pass-24 |
+| power at the workload | total must not rise from 125.60 mW | 114.78 mW, clock 42.21 mW | 114.74 mW, clock 42.18 mW (36.8%) | met |
+| hold cells | fall with the skew (1,914 on release 1.0) | 833, 13,603 um2 | 741, 12,100 um2 (0.91%) | met |
+| ECO rounds | at most two, or the record says why | four with edits | three with edits; the third for hold (+0.024 ns routed against +0.050 estimated) and two slew misses | miss, recorded |
+| setup, slow corner | at least +0.073 ns | +0.111 ns | +0.259 ns | met on pass-24 |
+| hold, fast corner | +0.05 ns | +0.051 ns | +0.050 ns | met |
+| sign-off | SIGNOFF PASS | PASS | FAIL: parasitics, electrical | open |
+| project checks | pass | all but the clock-tree check | all pass | met on pass-24 |
+| extra DRC | verdict on the release database | PASS (3 h 19 min) | running on pass-24's GDS, no verdict yet | open |
 
 ## Release 1.0
 
@@ -188,28 +220,19 @@ Closed:
   budget
 
 Open (each stands in `signoff/pending` or below):
-- the SRAM clock leads (clock-tree check, pending row): 15 of 26 pins outside
-  0.45 to 0.6 ns on release 1.1 (pass-21), at 0.324 to 0.449 ns, chiefly
-  because the branch's run to the `os` gap crossed `os_1` and routing went
-  round it (`runs/pass_22.rst`). The specification gives what the macros'
-  timing needs (every lead between 0.347 and 0.502 ns on pass-21's layout),
-  and sign-off's macro timing passes. Since release 1.1: pass-22 (f42e48b)
-  10 outside at 0.417 to 0.449 ns; pass-23 (808b171 with an ECO change since
-  taken back) all 26 inside after two ECO rounds and 2 outside after three,
-  without a sign-off. Still not modelled at the tree stage: the collars'
-  `sg13g2_slgcp_1` clock gates come 0.03 to 0.045 ns slower once their output
-  is routed, and a run beside the west stack's edge that routing lengthens;
-  and a step on a shared cell moved its pins by -0.020 to +0.089 ns, since the
-  cell's net is routed again
-- setup margin on main's HEAD: lane 4's `product[24]` path read -0.041 ns at
-  sign-off on pass-22 and +0.018 ns in pass-23's rounds, against the +0.073 ns
-  target; the ECO's pin swaps count gains that routing does not give
-  (pass-22), and without them its rebuffering stopped on `RSZ-0074`
-  (pass-23)
-- ECO rounds: rounds 3 and 4 run while any SRAM lead is outside the window;
-  on pass-21 they also found slew misses in their own extraction that sign-off
-  does not see on the final database, which the fourth round's edits cleared
-  (`runs/pass_21.rst`)
+- release 1.1's SRAM clock leads (clock-tree check, pending row): 15 of 26
+  pins outside 0.45 to 0.6 ns on pass-21 (0.324 to 0.449 ns). Pass-24
+  (6be4fa6) holds all 26 inside (0.486 to 0.579 ns) with setup at +0.259 ns,
+  but it is not signed off (below); the item closes with a signed-off run of
+  main's flow
+- sign-off on main's flow: pass-24 failed `parasitics` (the extraction's
+  network of `net2030` split at a stacked via, a net that the router and LVS
+  find joined) and `electrical` (`cq_0`'s `A_DOUT[27]` at 64.99 fF against
+  64 fF). f97210e's ECO mends both (pass-24e: every sign-off check passes on pass-24's database after two more rounds); a clean-checkout run of it
+  (pass-26) has no verdict yet
+- ECO rounds: pass-24's third round ran for hold (the second round's routed
+  hold read +0.024 ns where its repair had estimated +0.050 ns) and two slew
+  misses; the fourth found nothing to repair
 - the kit's density rules: not run on any database (no metal fill)
 - six mutants survive (2, 10, 23, 28, 104, 106), each argued equivalent in the
   test plan
