@@ -150,14 +150,14 @@ The ECO's rounds (cells changed and nets routed again; slack at the slow
 corner and hold at the fast one by the round's extraction before it, by
 estimate after its repair, and routed and extracted after it):
 
-=====  ============  ================  ==================  ==================
+=====  ============  ================  ===================  ==================
 round  cells / nets  before            after repair (est.)  routed
-=====  ============  ================  ==================  ==================
-1      304 / 723     -1.082 / +0.018   -0.274 / +0.050     +0.256 / +0.039
-2      30 / 58       +0.256 / +0.039   +0.256 / +0.050     +0.257 / +0.024
-3      6 / 12        +0.257 / +0.024   +0.257 / +0.050     +0.259 / +0.050
+=====  ============  ================  ===================  ==================
+1      304 / 723     -1.082 / +0.018   -0.274 / +0.050      +0.256 / +0.039
+2      30 / 58       +0.256 / +0.039   +0.256 / +0.050      +0.257 / +0.024
+3      6 / 12        +0.257 / +0.024   +0.257 / +0.050      +0.259 / +0.050
 4      none          +0.259 / +0.050   (clean, no edit)
-=====  ============  ================  ==================  ==================
+=====  ============  ================  ===================  ==================
 
 The first round isolated 141 weak drivers over 1.5 ns and, after its
 repair, 9 drivers on the 9 endpoints under 0.23 ns (``_116139_`` among
@@ -219,19 +219,20 @@ capture    slow / typ / fast     hold     +0.088 / +0.076 / +0.050
 Pass-24: other figures, against release 1.0 (pass-17) and release 1.1 (pass-21)
 --------------------------------------------------------------------------------
 
-=========================================  ===========================  ===========================  ===========================
-figure (slow corner, sign-off's extraction) pass-24                      pass-21 (release 1.1)        pass-17 (release 1.0)
-=========================================  ===========================  ===========================  ===========================
-core tree                                  2.933 to 3.261 ns (0.327)    2.867 to 3.196 ns (0.330)    2.406 to 3.407 ns (1.001)
-fabric tree                                1.807 to 1.962 ns (0.155)    1.765 to 1.941 ns (0.176)    1.407 to 1.878 ns (0.471)
-SRAM clock leads                           0.486 to 0.579 ns, 0 out     0.324 to 0.544 ns, 15 out    0.373 to 0.619 ns, 6 out
-power, clock network                       114.74 mW, 42.18 mW (36.8%)  114.78 mW, 42.21 mW          125.60 mW, 52.5 mW
-hold buffers                               741, 12,100 um2 (0.91%)      833, 13,603 um2 (1.02%)      1,914, 31,244 um2 (2.27%)
-setup (slow) / hold (fast)                 +0.259 / +0.050 ns           +0.111 / +0.051 ns           +0.086 / +0.050 ns
-ECO rounds with edits                      3 (third for hold)           4                            4
-antenna diodes (final netlist)             5,004 (4,631 at macro pins)  5,031 (4,631)                4,996
-sign-off                                   FAIL (parasitics, electr.)   PASS                         PASS
-=========================================  ===========================  ===========================  ===========================
+===================================================  ===========================  =========================  =========================
+figure (slow corner, sign-off's extraction)          pass-24                      pass-21 (release 1.1)      pass-17 (release 1.0)
+===================================================  ===========================  =========================  =========================
+core tree                                            2.933 to 3.261 ns (0.327)    2.867 to 3.196 ns (0.330)  2.406 to 3.407 ns (1.001)
+fabric tree                                          1.807 to 1.962 ns (0.155)    1.765 to 1.941 ns (0.176)  1.407 to 1.878 ns (0.471)
+SRAM clock leads                                     0.486 to 0.579 ns, 0 out     0.324 to 0.544 ns, 15 out  0.373 to 0.619 ns, 6 out
+test clock in shift (trees' means' gap)              -0.004 ns                    0.048 ns                   not recorded
+power, clock network                                 114.74 mW, 42.18 mW (36.8%)  114.78 mW, 42.21 mW        125.60 mW, 52.5 mW
+hold buffers                                         741, 12,100 um2 (0.91%)      833, 13,603 um2 (1.02%)    1,914, 31,244 um2 (2.27%)
+setup (slow) / hold (fast)                           +0.259 / +0.050 ns           +0.111 / +0.051 ns         +0.086 / +0.050 ns
+ECO rounds with edits                                3 (third for hold)           4                          4
+antenna diodes (final netlist)                       5,004 (4,631 at macro pins)  5,031 (4,631)              4,996
+sign-off                                             FAIL (parasitics, electr.)   PASS                       PASS
+===================================================  ===========================  =========================  =========================
 
 The antenna diodes: 4,631 are the flow's diodes beside each macro input
 (``macro_diode_*``) and 373 the router's repair (``ANTENNA_*``); 4,541 sit

@@ -133,6 +133,7 @@ pass-24e, the trials and pass-26).
 |---|---|---|---|---|
 | core clock tree skew | every register within 0.365 ns, latest at most 3.407 ns | 0.330 ns, latest 3.196 ns | 0.327 ns (2.933 to 3.261 ns) | met |
 | fabric tree skew | within 0.50 ns | 0.176 ns | 0.155 ns (1.807 to 1.962 ns) | met |
+| test clock in shift | the two trees' means within 0.3 ns | 0.048 ns | 0.004 ns | met |
 | SRAM clock leads | all 26 pins 0.45 to 0.6 ns ahead, slow corner | 11 inside (0.324 to 0.544 ns) | 26 inside (0.486 to 0.579 ns) | met on pass-24 |
 | power at the workload | total must not rise from 125.60 mW | 114.78 mW, clock 42.21 mW | 114.74 mW, clock 42.18 mW (36.8%) | met |
 | hold cells | fall with the skew (1,914 on release 1.0) | 833, 13,603 um2 | 741, 12,100 um2 (0.91%) | met |
