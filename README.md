@@ -129,7 +129,7 @@ pass-24e, the trials and pass-26).
   pass-24's by content); it has no verdict, and it is the run that can
   sign off the leads and the margin.
 
-| target (issue of release 1.1) | specification | release 1.1 (pass-21) | pass-24 (6be4fa6) | |
+| target (release 1.1) | specification | release 1.1 (pass-21) | pass-24 (6be4fa6) | |
 |---|---|---|---|---|
 | core clock tree skew | every register within 0.365 ns, latest at most 3.407 ns | 0.330 ns, latest 3.196 ns | 0.327 ns (2.933 to 3.261 ns) | met |
 | fabric tree skew | within 0.50 ns | 0.176 ns | 0.155 ns (1.807 to 1.962 ns) | met |
