@@ -284,9 +284,23 @@ Pass-26: main's flow from a clean checkout
 Pass-26 is ``make signoff`` from a fresh clone of f97210e at eight threads,
 started at 11:20. Its stages through global routing equal pass-24's by their
 inputs' content (only ``flow/eco.tcl`` differs, a routing-stage input).
-It had reached detailed routing when this record was written, and has no
-verdict.
+Its routed database before the ECO read the same leads as pass-24's, and
+its first round found the same split net and three macro outputs at 95% of
+their limit or more (``cq_0`` ``A_DOUT[27]`` 64.99 fF, ``wc_y0_b``
+``A_DOUT[15]`` 71.64 fF and ``wc_y0_f`` ``A_DOUT[11]`` 72.53 fF; the last
+two are over the limit, and pass-24's first round buffered them too). The ECO's rounds by their extraction:
+
+=====  ============  ===================  ==============================================
+round  cells / nets  routed (setup/hold)  after routing
+=====  ============  ===================  ==============================================
+1      306 / 727     +0.253 / +0.039      no split net; ``RESET_B`` on ``eco_tie_0``
+2      28 / 54       +0.254 / +0.050      leads 0.486 to 0.579 ns, none outside
+3      none          +0.254 / +0.050      clean: nothing to repair
+=====  ============  ===================  ==============================================
+
+So the ECO closed in two rounds on this run. The run was stopped with the
+session's runs in its final stage, before sign-off: it has no verdict.
 
 The kit's extra DRC rules on pass-24's GDS (``make extra-drc`` in pass-24's
-clone, started at 10:37 when its sign-off began) had no verdict when this
-record was written.
+clone, started at 10:36 when its sign-off began) had no verdict after
+2 h 57 min, when it was stopped with the session's runs.

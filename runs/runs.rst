@@ -349,10 +349,10 @@ Runs
      - not read
    * - pass-26
      - f97210e, clean checkout
-     - detailed routing when recorded (running)
-     - not read
-     - not read
-     - not read
+     - ECO closed in two rounds; stopped in the final stage, before sign-off
+     - +0.254 (extracted, flow)
+     - 0
+     - +0.050 (fast)
      - 0
      - not judged
      - not read

@@ -124,10 +124,13 @@ pass-24e, the trials and pass-26).
   +0.259 ns, 1,540 excepted endpoints) lie outside the tolerances of the
   figures recorded from release 1.1 (+0.111 ns, 1,576) in `runs/signoff.csv`.
 - Pass-26, `make signoff` from a clean checkout of f97210e (main's flow),
-  started at 11:20 at eight threads, had reached detailed routing when
-  this README was written (its stages through global routing equal
-  pass-24's by content); it has no verdict, and it is the run that can
-  sign off the leads and the margin.
+  started at 11:20 at eight threads, repeated pass-24 through global
+  routing and closed its ECO in two rounds (306 and 28 cells): by the
+  rounds' extraction setup +0.254 ns, hold +0.050 ns, all 26 SRAM clock
+  leads inside (0.486 to 0.579 ns), no split net and no macro output near
+  its limit, and its third round found nothing to repair. It was stopped
+  with this session's runs in the final stage, before sign-off, so it has
+  no verdict; it is the run that can sign off the leads and the margin.
 
 | target (release 1.1) | specification | release 1.1 (pass-21) | pass-24 (6be4fa6) | |
 |---|---|---|---|---|
@@ -142,7 +145,7 @@ pass-24e, the trials and pass-26).
 | hold, fast corner | +0.05 ns | +0.051 ns | +0.050 ns | met |
 | sign-off | SIGNOFF PASS | PASS | FAIL: parasitics, electrical | open |
 | project checks | pass | all but the clock-tree check | all pass | met on pass-24 |
-| extra DRC | verdict on the release database | PASS (3 h 19 min) | running on pass-24's GDS, no verdict yet | open |
+| extra DRC | verdict on the release database | PASS (3 h 19 min) | no verdict: `make extra-drc` on pass-24's GDS was stopped with the session after 2 h 57 min | open |
 
 ## Release 1.0
 
@@ -230,7 +233,7 @@ Open (each stands in `signoff/pending` or below):
   network of `net2030` split at a stacked via, a net that the router and LVS
   find joined) and `electrical` (`cq_0`'s `A_DOUT[27]` at 64.99 fF against
   64 fF). f97210e's ECO mends both (pass-24e: every sign-off check passes on pass-24's database after two more rounds); a clean-checkout run of it
-  (pass-26) has no verdict yet
+  (pass-26) closed its ECO in two rounds and was stopped before sign-off
 - ECO rounds: pass-24's third round ran for hold (the second round's routed
   hold read +0.024 ns where its repair had estimated +0.050 ns) and two slew
   misses; the fourth found nothing to repair
