@@ -485,6 +485,9 @@ module rodna_dcd
 
   // test access port
   logic bist_start_tck;
+  logic tap_status_freeze;
+  logic tap_status_frozen;
+  bist_status_t tap_status_snap;
 
   rodna_tap u_tap (
     .tck (tck),
@@ -494,7 +497,9 @@ module rodna_dcd
     .tdo (tdo),
     .test_mode (test_mode),
     .bist_start (bist_start_tck),
-    .bist_status (bist_status)
+    .status_freeze (tap_status_freeze),
+    .status_frozen (tap_status_frozen),
+    .status_snap (tap_status_snap)
   );
 
   // memory BIST, collars and the 13 macros
@@ -525,6 +530,9 @@ module rodna_dcd
     .core_quiet (core_quiet),
     .active (bist_active),
     .status (bist_status),
+    .tap_freeze (tap_status_freeze),
+    .tap_frozen (tap_status_frozen),
+    .tap_snap (tap_status_snap),
     .group_select (bist_group_select),
     .clear (bist_clear),
     .bist_enable (bist_enable),

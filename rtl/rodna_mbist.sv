@@ -9,6 +9,9 @@ module rodna_mbist
   input  logic core_quiet,
   output logic active,
   output bist_status_t status,
+  input  logic tap_freeze,
+  output logic tap_frozen,
+  output bist_status_t tap_snap,
 
   output logic [3:0] group_select,
   output logic clear,
@@ -286,5 +289,25 @@ module rodna_mbist
   assign status.fail = fail_any;
   assign status.running = running;
   assign status.macro_fail = fail_q;
+
+  // the TAP's copy of the status (see rodna_tap for the handshake). The copy
+  // follows the status in every cycle that does not see the TAP's freeze, and
+  // tap_frozen rises the cycle after the copy has stopped. None of it has a
+  // reset: a core reset changes only the status that the copy follows.
+  logic tap_freeze_core;
+
+  rodna_sync u_tap_freeze_sync (
+    .clk (clk),
+    .rst_n (1'b1),
+    .d (tap_freeze),
+    .q (tap_freeze_core)
+  );
+
+  always_ff @(posedge clk) begin
+    tap_frozen <= tap_freeze_core;
+    if (!tap_freeze_core) begin
+      tap_snap <= status;
+    end
+  end
 
 endmodule

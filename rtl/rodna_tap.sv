@@ -8,7 +8,9 @@ module rodna_tap
   output logic tdo,
   output logic test_mode,
   output logic bist_start,
-  input  bist_status_t bist_status
+  output logic status_freeze,
+  input  logic status_frozen,
+  input  bist_status_t status_snap
 );
 
   localparam logic [3:0] EXIT2_DR = 4'h0;
@@ -107,30 +109,40 @@ module rodna_tap
     end
   end
 
-  // Status from the core domain. done and running cross through their own
-  // synchronizers. The fail bits are settled a core cycle before done rises
-  // and hold until the next core reset, so they are taken only once done has
-  // arrived here, which keeps the captured word coherent.
-  logic done_tck;
-  logic running_tck;
+  // Status from the core domain, whole, over a four-phase handshake. The core
+  // copies its BIST status into status_snap in every cycle in which it does not
+  // see status_freeze, and raises status_frozen the cycle after it stops. The
+  // TAP raises status_freeze, takes status_snap into status_word once it sees
+  // status_frozen, drops status_freeze in the same tck cycle and raises it
+  // again once status_frozen has fallen. status_word thus takes all 16 bits as
+  // the core held them in one cycle. Nothing in the handshake has a core reset,
+  // so a core reset only changes the status that the next snapshot copies.
+  // The fail bits read as zero until done.
+  logic status_frozen_tck;
+  bist_status_t status_word;
   logic [15:0] status_tck;
 
-  rodna_sync u_done_sync (
+  rodna_sync u_status_frozen_sync (
     .clk (tck),
     .rst_n (1'b1),
-    .d (bist_status.done),
-    .q (done_tck)
+    .d (status_frozen),
+    .q (status_frozen_tck)
   );
 
-  rodna_sync u_running_sync (
-    .clk (tck),
-    .rst_n (1'b1),
-    .d (bist_status.running),
-    .q (running_tck)
-  );
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_freeze <= 1'b0;
+      status_word <= '0;
+    end else if (status_freeze && status_frozen_tck) begin
+      status_freeze <= 1'b0;
+      status_word <= status_snap;
+    end else if (!status_freeze && !status_frozen_tck) begin
+      status_freeze <= 1'b1;
+    end
+  end
 
-  assign status_tck = {done_tck, done_tck && bist_status.fail, running_tck,
-                       done_tck ? bist_status.macro_fail : 13'd0};
+  assign status_tck = {status_word.done, status_word.done && status_word.fail, status_word.running,
+                       status_word.done ? status_word.macro_fail : 13'd0};
 
   // data registers
   logic status_select;

@@ -56,7 +56,7 @@ reason = "the asynchronous core reset enters the two-stage u_core_reset_sync, wh
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.state", "u_tap.instruction", "u_tap.chain_select", "u_tap.bist_start", "u_tap.tdo"]
+to = ["u_tap.state", "u_tap.instruction", "u_tap.chain_select", "u_tap.bist_start", "u_tap.status_freeze", "u_tap.status_word", "u_tap.tdo"]
 reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 defines it. With tms high while trst_n rises, as the standard asks, the controller stays in Test-Logic-Reset and every flop that trst_n clears loads its reset value again at the next tck edge"
 
 # fabric and core
@@ -98,10 +98,10 @@ reason = "the BIST_START level from the TAP passes u_mbist.u_start_sync, and the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_mbist.running"]
-reason = "done and running each pass a rodna_sync in the TAP before the status register captures them"
+from = ["u_tap.status_freeze", "u_mbist.tap_frozen"]
+reason = "freeze and frozen of the four-phase BIST status handshake, each a single level through a two-stage rodna_sync (u_mbist.u_tap_freeze_sync, u_tap.u_status_frozen_sync)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.fail_any", "u_mbist.fail_q"]
-reason = "the fail bits settle a core cycle before done rises and hold until the next core reset, and the TAP takes them only while its synchronized done is set"
+from = ["u_mbist.tap_snap"]
+reason = "the core copies its BIST status into tap_snap only in cycles that do not see the TAP's freeze, and raises tap_frozen the cycle after the copy stops; the TAP loads status_word only while its synchronized frozen is high and drops freeze in that cycle, so all 16 bits come from one core cycle. A core reset changes only the status that the copy follows"
