@@ -87,6 +87,10 @@ accept that a raised ``mw_valid`` is withdrawn. A read answer that arrives after
 a core reset is taken as the answer to a new request and corrupts the window
 cache.
 
+The block waits for its own writes before it reads a picture that it has just
+written, so a read request taken after a word has been taken on ``mw`` must
+return that word's data wherever the addresses meet.
+
 .. list-table::
    :header-rows: 1
 

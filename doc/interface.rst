@@ -289,13 +289,19 @@ Picture header
      - ``mb_height``
      - macroblock rows of the frame, 1 to 68 (even for field pictures)
 
+A ``mb_width`` of 121 to 127 and a ``mb_height`` of 69 to 127 are taken and
+decoded by the same rules.
+
 The header samples ``BUFFER_BASE`` of the three named buffers. These addresses
 travel with the picture's macroblocks through fetch, array and writer, so a
 later write to a ``BUFFER_BASE`` register never changes a picture already
-received. At most four pictures are in the block at once (from the header
-until the last macroblock is written), and a fifth picture header waits with
-``ed_ready`` low. Software may write ``BUFFER_BASEn`` once ``STATUS`` shows
-buffer n idle, or before the header of the first picture that names it.
+received. A picture ends with its last-column, last-row macroblock or at the
+next picture header, whichever comes first, and leaves the block when the last
+macroblock taken for it has been written. At most four pictures are in the
+block at once. Once a fourth picture header has been taken, ``ed_ready`` stays
+low for every beat until the oldest picture's last macroblock has been
+written. Software may write ``BUFFER_BASEn`` once ``STATUS`` shows buffer n
+idle, or before the header of the first picture that names it.
 
 Macroblock header
 ~~~~~~~~~~~~~~~~~
@@ -334,10 +340,11 @@ Macroblock header
 
 Blocks 0 to 3 are the luma blocks in raster order, block 4 is Cb and block 5 is
 Cr. An intra macroblock carries no vectors and all six blocks, whatever its
-pattern. A non-intra macroblock of a P picture with neither direction set is
-predicted from the forward reference with a zero vector, by frame prediction in
-a frame picture and by field prediction from the field of its own parity in a
-field picture, and carries no vectors.
+pattern, and ignores its direction bits and ``motion_type``. A non-intra
+macroblock of a P picture with neither direction set, whatever its
+``motion_type``, is predicted from the forward reference with a zero vector, by
+frame prediction in a frame picture and by field prediction from the field of
+its own parity in a field picture, and carries no vectors.
 
 .. list-table:: Vectors carried by a non-intra macroblock, for each direction set
    :header-rows: 1
@@ -402,13 +409,13 @@ Each case below adds one to ``ERROR_COUNT``.
        ``mb_width`` under 2, a ``mb_height`` of 0, or an odd ``mb_height`` in a
        field picture
      - the header is rejected and every beat is discarded until a valid picture
-       header
+       header. The discarded beats add nothing more
    * - macroblock header or vector before the first valid picture header
      - discarded
    * - a macroblock outside the picture, a non-intra macroblock in an I
        picture, backward prediction in a P picture, neither direction in a B
-       picture, dual prime other than forward-only in a P picture, or
-       ``motion_type`` 0 with a direction set
+       picture, dual prime with a direction set, other than forward-only in a
+       P picture, or ``motion_type`` 0 with a direction set
      - the macroblock is discarded with its vectors and blocks
    * - a beat of a kind that is not expected next
      - the beat is discarded
@@ -421,7 +428,9 @@ Each case below adds one to ``ERROR_COUNT``.
      - the block ends at beat 15 all the same
    * - a header arrives while vectors or blocks are still expected
      - the open macroblock is completed with zero for each missing vector and
-       zero residual for each missing block, then the header is taken
+       zero residual for each missing block, then the header is taken. A block
+       cut short keeps the corner rows it received, and its missing rows are
+       zero
 
 A macroblock enters the pipeline when its last expected beat is taken, or when
 the next header completes it.
@@ -468,7 +477,8 @@ AHB-Lite registers
 
 Only word transfers are served. A byte or halfword transfer gets a two-cycle
 ERROR response and changes nothing. Unmapped addresses read zero and ignore
-writes, with an OKAY response. Every transfer has no wait state.
+writes, with an OKAY response. Reserved bits read as zero. Every transfer has
+no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +504,7 @@ writes, with an OKAY response. Every transfer has no wait state.
      - 0x3 while the core is in reset
      - bit 0 ``core_reset``, bit 1 ``refresh``, bit 2 ``busy`` (macroblocks
        in the pipeline), bits 7 to 4 ``buffer_busy`` (a picture in the block
-       uses buffer n)
+       names buffer n, whatever its coding type)
    * - 0x00C
      - ``BIST_STATUS``
      - RO
@@ -504,7 +514,8 @@ writes, with an OKAY response. Every transfer has no wait state.
      - ``MB_COUNT``
      - RO
      - 0
-     - macroblocks written since the core reset, wrapping
+     - macroblocks written since the core reset, wrapping. It holds from the
+       moment BIST stops the core until the next core reset
    * - 0x014
      - ``ERROR_COUNT``
      - RO
@@ -519,6 +530,13 @@ writes, with an OKAY response. Every transfer has no wait state.
 A write reaches the core at most 12 ``clk_fab`` cycles plus 4 ``clk_core``
 cycles after its data phase. Core status reaches the registers in the same
 time. Writes reach the core in the order they were made.
+
+After a fabric reset, with the core out of reset, a read whose address phase
+ends at the first or second ``clk_fab`` edge after ``rst_fab_n`` rises returns
+``core_reset`` set, and the other core status reads zero through the third
+edge. From the fourth edge the core status shows the values that the core held
+when the fabric reset began, and from the ninth edge it follows the core as
+above.
 
 Test access port
 ----------------
@@ -570,7 +588,9 @@ the RTL and writes them, with the run length given under memory BIST, to
    * - ``0100``
      - BIST_START
      - bypass
-     - each entry to Run-Test/Idle starts memory BIST, unless it is running
+     - each entry to Run-Test/Idle starts memory BIST, unless it is running.
+       An entry after a run has ended starts a new run, whose status replaces
+       the last
    * - ``0101``
      - BIST_STATUS
      - BIST_STATUS
@@ -650,10 +670,14 @@ the RTL and writes them, with the run length given under memory BIST, to
 
 A ``macro_fail`` bit is set when its macro has failed, and ``fail`` is their
 OR. ``running`` is high while a run is in progress and ``done`` rises when it
-ends. ``done`` and ``running`` reach the TAP through synchronizers, and
-``fail`` and ``macro_fail`` read as zero until ``done`` has arrived, so a
-captured word never mixes bits from before and after the end of a run. The same
-16 bits are read over AHB-Lite in ``BIST_STATUS``.
+ends. The TAP takes the status word from the core whole, as a copy that the
+core stops on the TAP's request and that the TAP loads once the core has
+acknowledged the stop, over synchronizers both ways. Every captured word is
+therefore a word that the core held in one cycle: at the end of a run either
+the running word or the finished one, and after a core reset either the word
+held before it or zero. In the TAP ``fail`` and ``macro_fail`` read as zero
+until ``done`` is set. AHB-Lite reads the same 16 bits in ``BIST_STATUS``,
+where a run's fail bits can show before ``done``.
 
 The test program runs BIST with the steps below, from any TAP state and with
 the core out of reset. Bits are listed in TCK order. TMS and TDI are applied
@@ -719,8 +743,12 @@ When BIST starts the core lowers ``ed_ready``, issues no more read requests and
 waits for every outstanding read answer. Each macro then has one idle cycle
 before and after each change of its BIST enable. ``running`` rises after the
 entry idle cycle and ``done`` after the exit idle cycle. The status holds until
-the next core reset, which is required before decoding resumes. The
-configuration refresh then restores the programmed registers.
+the next core reset or the next run. A core reset is required before decoding
+resumes, and the configuration refresh then restores the programmed registers.
+From the start of a run until that core reset, ``STATUS`` bits ``busy`` and
+``buffer_busy`` have no meaning. BIST_START must be entered only with the core
+out of reset: an entry while the core is in reset or leaving it may or may not
+start a run.
 
 .. list-table:: BIST run length
    :header-rows: 1
@@ -752,10 +780,11 @@ Where requests meet
    * - BIST_START during decoding
      - decoding stops as described under memory BIST, and the pictures in the
        block are lost. A write already offered on ``mw`` stays offered until
-       it is taken, and staged macroblocks not yet offered are dropped
+       it is taken, and staged macroblocks not yet offered are dropped. The
+       rest of a macroblock partly written is dropped too
    * - BIST_START while BIST runs
      - ignored
-   * - a fifth picture header, a full coefficient queue (256 blocks) or a
+   * - four pictures in the block, a full coefficient queue (256 blocks) or a
        full header store (32 macroblocks)
      - ``ed_ready`` stays low until space is free
    * - fill writes and array reads of one window bank

@@ -70,6 +70,12 @@ refresh has arrived, and while the fabric side sees the level it sends
 decoding core never receives reset values. The intake keeps ``ed_ready`` low
 while the level is set and then discards beats until a picture header.
 
+The TAP reads the BIST status over a four-phase handshake of its own. The TAP
+raises a freeze request, ``rodna_mbist`` stops its copy of the status word and
+acknowledges, and the TAP loads the whole word and drops the request. The
+core's side has no reset, so a core reset changes only the word that the next
+copy takes.
+
 Units and data flow
 -------------------
 
@@ -347,8 +353,9 @@ leave its channel (an 8 um pitch left none, and global routing of pass-1
 overflowed there). TopMetal1
 vertical and TopMetal2 horizontal straps cover the whole block. ``VDDARRAY``
 joins ``VDD``. Each rail is fed only at six TopMetal2 taps, three on the north
-edge and three on the south, at 1/6, 1/2 and 5/6 of the width (381, 1,143 and
-1,905 um). No signal uses TopMetal1 or TopMetal2.
+edge and three on the south, at 433.93, 1,301.52 and 2,169.11 um from the
+die's west edge (the pin table of the integration chapter). No signal uses
+TopMetal1 or TopMetal2.
 
 The static drop limit is 2% per rail at 1.25 times the power of sustained
 bidirectional decode. Drop is linear in current, so at the workload's own

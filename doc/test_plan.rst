@@ -77,15 +77,20 @@ Bench runs
        third BIST with ``+sram_fault=cq_3``, in which the macro models of
        ``tb/sram_fault_256x*.sv`` read data bit 0 of ``cq_3`` stuck at 0 on the
        BIST port from its second session on and that of every macro from its
-       third, then ``mw_ready`` raised for 4,000 cycles, core reset, decoding
-       afterwards
+       third, then ``mw_ready`` raised for 4,000 cycles, a core reset while
+       BIST_STATUS is read back to back over the TAP, decoding afterwards
      - input and requests stop, outstanding answers taken, ``running`` and
        ``done``, no fail bit after the first BIST, ``done``, ``fail`` and
        ``macro_fail`` bit 9 alone after the second, every ``macro_fail`` bit
        after the third (BIST_STATUS 0xDFFF), the offered write held unchanged
        through all three (the staging banks' BIST reads among them), then taken
        as the only write (staged macroblocks not yet offered are dropped),
-       decoding resumes with the restored configuration
+       every word read over the TAP during the second and third BIST one that
+       the status held (the word before, 0x0000, 0x2000 or the final word),
+       BIST_STATUS read back to back across the core reset with the reset
+       timed to clear the status one to two ``tck`` periods before a capture
+       and reading only 0xDFFF or 0x0000, decoding resumes with the restored
+       configuration
      - L2, L4
    * - ``reset_core``
      - core resets of the minimum length and longer in mid traffic, with reads
@@ -157,7 +162,9 @@ commit 26b6648, caught 26 of 30 and 16 of 20 and left 2, 10, 23, 28, 93, 99,
 104 and 106; 93 and 99 are now caught by ``bist``. The run of commit d63e01b,
 with D1 fixed and its check in ``bist`` (8 min 48 s on three cores), drew the
 same mutants and gave the same result: 26 of 30 and 18 of 20, survivors 2, 10,
-23, 28, 104 and 106.
+23, 28, 104 and 106. So did the run of commit f49d863, with the TAP's
+four-phase status handshake and its checks in ``bist`` (7 min 38 s on three
+cores), where mutant 10 stands on line 155 of ``rodna_tap.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +185,7 @@ same mutants and gave the same result: 26 of 30 and 18 of 20, survivors 2, 10,
        mutant's rule, compared at every summary write in five runs, never
        differed.
    * - 10
-     - ``rodna_tap.sv:143``, the bypass register cleared in Select-DR instead
+     - ``rodna_tap.sv:155``, the bypass register cleared in Select-DR instead
        of Capture-DR
      - equivalent. Select-DR always leads to Capture-DR or Select-IR, and
        every path into Shift-DR passes Capture-DR, where the design clears the
