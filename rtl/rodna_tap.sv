@@ -118,16 +118,27 @@ module rodna_tap
   // the core held them in one cycle. Nothing in the handshake has a core reset,
   // so a core reset only changes the status that the next snapshot copies.
   // The fail bits read as zero until done.
+  //
+  // trst_n clears the frozen synchronizer with the request. A freeze that
+  // trst_n cuts short can leave a frozen pulse on its way back, which a
+  // synchronizer left running would pass after the release as the answer to
+  // the next freeze, and the TAP would then load the copy while it moves. The
+  // pulse ends at most four clk_core cycles and both crossing delays (about
+  // 87 ns) after trst_n falls, within its minimum length of two tck cycles.
+  logic status_frozen_stage1;
   logic status_frozen_tck;
   bist_status_t status_word;
   logic [15:0] status_tck;
 
-  rodna_sync u_status_frozen_sync (
-    .clk (tck),
-    .rst_n (1'b1),
-    .d (status_frozen),
-    .q (status_frozen_tck)
-  );
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_frozen_stage1 <= 1'b0;
+      status_frozen_tck <= 1'b0;
+    end else begin
+      status_frozen_stage1 <= status_frozen;
+      status_frozen_tck <= status_frozen_stage1;
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
