@@ -42,7 +42,7 @@ floorplan-check:
 early:
 	$(FLOW) early
 
-CI_STEPS = schedule model-check mutants coverage place xcheck floorplan-check early
+CI_STEPS = schedule model-check mutants coverage tap-status tap-status-bad place xcheck floorplan-check early
 
 # the whole design to GDS, then sign-off and the project's own checks on the final database
 SIGNOFF_STEPS = schedule model-check final sign-off-run scan-shift tap-table final-bist final-bist-fault scan-shift-fast phys-checks handoff
