@@ -531,6 +531,29 @@ A write reaches the core at most 12 ``clk_fab`` cycles plus 4 ``clk_core``
 cycles after its data phase. Core status reaches the registers in the same
 time. Writes reach the core in the order they were made.
 
+Measured from the beat taken at the port, a stream error and a finished
+macroblock reach the registers in the times below. A macroblock completed by a
+header is committed only after each missing block has been filled with zero,
+and the beats behind the header wait meanwhile, so an error counted for the
+header or for a beat behind it takes as long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat at the port
+     - register
+     - at most
+   * - a beat counted as a stream error
+     - ``ERROR_COUNT``
+     - 12 ``clk_fab`` + 5 ``clk_core`` cycles
+   * - the last beat of a macroblock
+     - ``STATUS`` ``busy``
+     - 12 ``clk_fab`` + 8 ``clk_core`` cycles
+   * - a header that completes a macroblock with m blocks missing, or a beat
+       behind it
+     - ``STATUS`` ``busy``, ``ERROR_COUNT``
+     - 12 ``clk_fab`` + (7 + 2m) ``clk_core`` cycles (19 for six)
+
 After a fabric reset, with the core out of reset, a read whose address phase
 ends at the first or second ``clk_fab`` edge after ``rst_fab_n`` rises returns
 ``core_reset`` set, and the other core status reads zero through the third
@@ -685,7 +708,7 @@ before the rising edge, and TDO is compared at that edge (``x`` is not
 compared). A single bit holds for every TCK of its step. The read step shows
 the word of a run in which every macro passes. The wait assumes ``clk_core`` at
 137 MHz and ``tck`` at 20 MHz, and covers the run length given under memory
-BIST with 6.7% to spare.
+BIST with 6.6% to spare.
 
 .. list-table:: TCK sequence for BIST
    :header-rows: 1
@@ -740,7 +763,15 @@ banks, the backward window banks, the coefficient queue, then the header store
 and the staging banks.
 
 When BIST starts the core lowers ``ed_ready``, issues no more read requests and
-waits for every outstanding read answer. Each macro then has one idle cycle
+waits for every outstanding read answer. The start is registered on ``tck``
+and synchronized into ``clk_core``. From the TCK edge that enters
+Run-Test/Idle under BIST_START, the last beat is taken and the last read
+request made at most 1 ``tck`` + 4 ``clk_core`` cycles later. The intake then
+finishes the beats already in its input buffer, so the last macroblock enters
+the pipeline within 1 ``tck`` + 7 ``clk_core`` cycles, or 2 ``clk_core``
+cycles more for each missing block of a macroblock that a header completes.
+Macroblocks already in the pipeline are still processed, and their output is
+dropped. Each macro then has one idle cycle
 before and after each change of its BIST enable. ``running`` rises after the
 entry idle cycle and ``done`` after the exit idle cycle. The status holds until
 the next core reset or the next run. A core reset is required before decoding
@@ -758,11 +789,15 @@ start a run.
      - ``clk_core`` cycles
    * - the TCK edge that enters Run-Test/Idle under BIST_START
      - ``done`` read over AHB-Lite
-     - 20,550
+     - 20,555
 
-The run length was measured by ``make final-bist`` on the final netlist of run
-pass-10 with no read outstanding at the start. Outstanding read answers add
-the time the memory controller takes to return them.
+The start and ``done`` cross between asynchronous clocks, so the length
+varies with their phases. With ``clk_core`` at 137 MHz, ``tck`` at 20 MHz and
+``clk_fab`` at 100 MHz it was 20,544 to 20,552 cycles with a read in every
+``clk_fab`` cycle and 20,546 to 20,555 with a read in every third, over 340
+runs of the RTL at commit 676d6e2 in simulation with no read outstanding at
+the start. The table gives the longest. Outstanding read answers add the time
+the memory controller takes to return them.
 
 Where requests meet
 -------------------
