@@ -698,8 +698,8 @@ core stops on the TAP's request and that the TAP loads once the core has
 acknowledged the stop, over synchronizers both ways. Every captured word is
 therefore a word that the core held in one cycle: at the end of a run either
 the running word or the finished one, and after a core reset either the word
-held before it or zero. In the TAP ``fail`` and ``macro_fail`` read as zero
-until ``done`` is set. AHB-Lite reads the same 16 bits in ``BIST_STATUS``,
+held before it or zero. A captured word is at most 14 ``tck`` cycles old. In
+the TAP ``fail`` and ``macro_fail`` read as zero until ``done`` is set. AHB-Lite reads the same 16 bits in ``BIST_STATUS``,
 where a run's fail bits can show before ``done``.
 
 The test program runs BIST with the steps below, from any TAP state and with

@@ -349,11 +349,14 @@ foreach name [dict keys $expected_steps] {
   mismatch "step $name is missing"
 }
 
-# the wait must cover the run and both synchronizers into the TAP
+# The wait must cover the run and the status handshake into the TAP, whose
+# captured word is at most 14 tck cycles old: a load takes a core cycle, the
+# frozen crossing and 3 tck, a whole round 2 freeze and 2 frozen crossings, 6
+# core cycles and 6 tck, with crossings at their constraints (7.3 and 50 ns).
 foreach step $steps {
   lassign $step name count
   if {$name eq "wait"} {
-    set needed [expr {int(ceil($run_cycles * $core_period / $tck_period)) + 4}]
+    set needed [expr {int(ceil($run_cycles * $core_period / $tck_period)) + 14}]
     if {$count < $needed} {
       mismatch "the wait of $count TCK is shorter than the $needed TCK a run of $run_cycles cycles needs"
     }
