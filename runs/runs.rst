@@ -357,6 +357,26 @@ Runs
      - not judged
      - not read
      - not read
+   * - pass-27, first start
+     - 676d6e2, clean checkout
+     - stopped in detailed routing (the TAP handshake's trst_n fault found)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not judged
+     - not read
+     - not read
+   * - pass-27 (release 1.2)
+     - 60944b5, clean checkout; sign-off at df49484, release run at 81353bc
+     - sign-off, SIGNOFF PASS (29 checks; 30 under ``--release``)
+     - +0.200 (sign-off)
+     - 0
+     - +0.109 (slow), +0.050 (fast)
+     - 0
+     - 0 (main deck)
+     - 79,773
+     - 1.324
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -370,4 +390,4 @@ recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 (the clock-tree trials of release 1.1), ``pass_18.rst``, ``pass_19.rst``,
 ``pass_20.rst``, ``pass_21.rst`` (the ECO trials too), ``pass_22.rst`` (trial
 t22 and pass-23 too), ``pass_24.rst`` (trials t24 and t24e, pass-24e, pass-25
-and pass-26 too) and ``correlation.rst``.
+and pass-26 too), ``pass_27.rst`` and ``correlation.rst``.
