@@ -321,13 +321,18 @@ the BIST run length, one line a row, with fields separated by spaces.
 ``make final-bist`` replays the steps of this file on the final netlist, so
 the sequence that the test program uses is the one that has been simulated.
 
-Open items at release 1.1
+Open items at release 1.2
 -------------------------
 
-Release 1.1 is commit 2259f07. Its clean-checkout run, pass-21, printed SIGNOFF PASS, and again under ``--release``. The hand-off views come from pass-21's database, built within that ``make signoff``, where all their checks pass. Release 1.1's first cut, eaaa5f6 (pass-20), and release 1.0 (652bdaa, pass-17)
-stay signed off and buildable. The items below are open in the project's
-own checks or against release 1.1's targets; the chip must allow for them
-until a later run clears them.
+Release 1.2 is commit 81353bc. Its run, pass-27, is ``make signoff`` from a
+fresh clone, which printed SIGNOFF PASS, and again under ``--release``. The
+hand-off views come from pass-27's database, built within that ``make
+signoff``, where all their checks pass. Earlier releases (1.1 at 2259f07,
+1.0 at 652bdaa) stay buildable, but their TAP can capture a BIST_STATUS word
+that mixes bits from before and after a change of the status, which release
+1.2 mends; a test program written for them reads release 1.2 the same way.
+The items below are open; the chip must allow for them until a later run
+clears them.
 
 .. list-table::
    :header-rows: 1
@@ -335,42 +340,8 @@ until a later run clears them.
    * - item
      - state
      - meaning for the chip
-   * - SRAM clock leads (the project's clock-tree check)
-     - on pass-21 11 of 26 pins are inside 0.45 to 0.6 ns; the others lie at 0.324 ns (``os_0`` and ``os_1`` ``A_CLK``) to 0.449 ns, since routing took up to 0.2 ns off what the tree stage had set. The core tree's skew (0.330 ns) and the fabric tree's (0.176 ns) pass
-     - none at the ports. Setup and hold at the macros, BIST paths included,
-       pass sign-off
    * - physical checks
-     - the kit's extra DRC rules pass on pass-21's database (3 of 3, 3 h 19 min) and on pass-20's (3 of 3, 2 h 40 min); on release 1.0's pass-16e, 0 markers. Density rules not run (no metal fill yet)
-     - the chip's fill and density checks must cover the block
-
-Open items at release 1.0
--------------------------
-
-Release 1.0 is commit 652bdaa. Its clean-checkout run, pass-17, is signed
-off: sign-off printed SIGNOFF PASS on the routed database, and again under
-``--release``. The hand-off views come from pass-17's database, built by
-``make handoff`` at 5542974, where all their checks pass. The items
-below are open in the project's own checks; the chip must allow for them
-until a later run clears them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - state
-     - meaning for the chip
-   * - SRAM clock leads (the project's own clock-tree check)
-     - on pass-17 the ``A_CLK`` pins of ``wc_y0_b`` and ``wc_y0_f`` are
-       reached 0.615 and 0.619 ns ahead of the registers at the slow corner,
-       and the ``A_BIST_CLK`` pins of ``wc_c_f``, ``wc_c_b``, ``wc_y0_b`` and
-       ``wc_y0_f`` 0.373 to 0.430 ns ahead, against 0.45 to 0.6 ns; the
-       other 20 pins are inside
-     - none at the ports. Setup and hold at the macros, BIST paths included,
-       pass sign-off
-   * - physical checks
-     - the kit's extra DRC rules on pass-17's database: started, not ended after
-       2 h 49 min, no verdict; on pass-16e: 0 markers. Density rules not run
-       (no metal fill yet)
+     - the kit's extra DRC rules have no verdict on pass-27's database (a run was stopped before it ended); release 1.1's database passed them (3 of 3). The main deck has 0 markers. Density rules not run (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Hand-off views
