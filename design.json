@@ -6,6 +6,7 @@
     "rtl/rodna_array_schedule_pkg.sv",
     "rtl/rodna_sync.sv",
     "rtl/rodna_reset_sync.sv",
+    "rtl/rodna_sync_clr.sv",
     "rtl/rodna_clock_mux.sv",
     "rtl/rodna_clock_gate.sv",
     "rtl/rodna_keep_buf.sv",

@@ -48,7 +48,8 @@ fast corner pairs the standard cells' ``fast_1p32V_m40C`` with the SRAMs'
 ``fast_1p32V_m55C``.
 
 Signals between the three functional clocks cross through ``rodna_sync`` (two
-flops). Crossings are constrained with ``set_max_delay -ignore_clock_latency``
+flops), or into ``tck`` through ``rodna_sync_clr`` (two flops that ``trst_n``
+clears). Crossings are constrained with ``set_max_delay -ignore_clock_latency``
 of one destination period and ``set_false_path -hold``. Clock groups are not
 used, so that a path that misses its synchronizer still fails timing.
 
@@ -113,8 +114,8 @@ one, with the function kept.
 Kit cells named in RTL sit in wrappers: ``rodna_sram_256x64``,
 ``rodna_sram_256x48`` and ``rodna_sram_256x32`` (``A_DLY`` tied high, byte masks
 tied to ones), ``rodna_clock_gate`` (``sg13g2_slgcp_1``, test enable on
-``scan_en``), ``rodna_clock_mux``, ``rodna_sync``, ``rodna_reset_sync`` and
-``rodna_keep_buf``.
+``scan_en``), ``rodna_clock_mux``, ``rodna_sync``, ``rodna_sync_clr``,
+``rodna_reset_sync`` and ``rodna_keep_buf``.
 
 The intake writes each kept corner row into its own queue macro, so a block's
 corner is one address, and writes the macroblock's header and vectors into a

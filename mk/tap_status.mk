@@ -2,7 +2,7 @@
 # rodna_mbist alone with every crossing wire delayed on its own
 TAP_STATUS = build/tap_status
 TAP_STATUS_SEEDS = 1 2 3 4 5 6 7 8
-TAP_STATUS_SOURCES = rtl/rodna_pkg.sv rtl/rodna_sync.sv rtl/rodna_keep_buf.sv rtl/rodna_mbist.sv \
+TAP_STATUS_SOURCES = rtl/rodna_pkg.sv rtl/rodna_sync.sv rtl/rodna_sync_clr.sv rtl/rodna_keep_buf.sv rtl/rodna_mbist.sv \
   rtl/rodna_tap.sv tb/tap_status_tb.sv
 TAP_STATUS_BINARY = $(TAP_STATUS)/obj/Vtap_status_tb
 

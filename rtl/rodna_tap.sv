@@ -125,20 +125,16 @@ module rodna_tap
   // the next freeze, and the TAP would then load the copy while it moves. The
   // pulse ends at most four clk_core cycles and both crossing delays (about
   // 87 ns) after trst_n falls, within its minimum length of two tck cycles.
-  logic status_frozen_stage1;
   logic status_frozen_tck;
   bist_status_t status_word;
   logic [15:0] status_tck;
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      status_frozen_stage1 <= 1'b0;
-      status_frozen_tck <= 1'b0;
-    end else begin
-      status_frozen_stage1 <= status_frozen;
-      status_frozen_tck <= status_frozen_stage1;
-    end
-  end
+  rodna_sync_clr u_status_frozen_sync (
+    .clk   (tck),
+    .clr_n (trst_n),
+    .d     (status_frozen),
+    .q     (status_frozen_tck)
+  );
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin

@@ -56,7 +56,7 @@ reason = "the asynchronous core reset enters the two-stage u_core_reset_sync, wh
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.state", "u_tap.instruction", "u_tap.chain_select", "u_tap.bist_start", "u_tap.status_freeze", "u_tap.status_frozen_stage1", "u_tap.status_frozen_tck", "u_tap.status_word", "u_tap.status_tck", "u_tap.tdo"]
+to = ["u_tap.state", "u_tap.instruction", "u_tap.chain_select", "u_tap.bist_start", "u_tap.status_freeze", "u_tap.u_status_frozen_sync.stage1", "u_tap.u_status_frozen_sync.stage2", "u_tap.status_word", "u_tap.status_tck", "u_tap.tdo"]
 reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 defines it. With tms high while trst_n rises, as the standard asks, the controller stays in Test-Logic-Reset and every flop that trst_n clears loads its reset value again at the next tck edge"
 
 # fabric and core
@@ -99,7 +99,7 @@ reason = "the BIST_START level from the TAP passes u_mbist.u_start_sync, and the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.status_freeze", "u_mbist.tap_frozen"]
-reason = "freeze and frozen of the four-phase BIST status handshake, each a single level through two stages: u_mbist.u_tap_freeze_sync, and in the TAP status_frozen_stage1 and status_frozen_tck, which trst_n clears with the freeze so that a frozen pulse from a freeze cut short by trst_n is not taken as the next answer"
+reason = "freeze and frozen of the four-phase BIST status handshake, each a single level through two stages: u_mbist.u_tap_freeze_sync, and u_tap.u_status_frozen_sync, a two-stage rodna_sync_clr that trst_n clears with the freeze so that a frozen pulse from a freeze cut short by trst_n is not taken as the next answer"
 
 [[crossing]]
 scheme = "qualified"
