@@ -558,8 +558,8 @@ After a fabric reset, with the core out of reset, a read whose address phase
 ends at the first or second ``clk_fab`` edge after ``rst_fab_n`` rises returns
 ``core_reset`` set, and the other core status reads zero through the third
 edge. From the fourth edge the core status shows the values that the core held
-when the fabric reset began, and from the ninth edge it follows the core as
-above.
+when the fabric reset began, from the eighth edge it may show later ones, and
+from the ninth edge it follows the core as above.
 
 Test access port
 ----------------
