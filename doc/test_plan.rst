@@ -152,19 +152,14 @@ that no input tells it from the design. A test was seen to fail on the mutant
 in two ways: with sign-off's own mutated netlist (``+signoff_mutant=N``) and
 with a local edit of the RTL, reverted afterwards.
 
-Run of commit 78b51e4 with signoff 1.6d (``make mutants`` on three cores:
+Run of commit 13b04cd with signoff 1.6d (``make mutants`` on four cores:
 ``signoff run signoff/rodna_dcd.toml --only lock,design,bench,mutants --out
-build/signoff/mutants -j 3``, 8 min 11 s): 26 of 30 caught over all modules
+build/signoff/mutants -j 4``, 7 min 6 s): 26 of 30 caught over all modules
 (86.7%) and 18 of 20 in control logic (90%), with one more in each draw proved
 equivalent and redrawn; the bars are 26 of 30 and 14 of 20. Survivors: 2, 10,
-23 and 28 over all modules, 104 and 106 in control logic. The run before, on
-commit 26b6648, caught 26 of 30 and 16 of 20 and left 2, 10, 23, 28, 93, 99,
-104 and 106; 93 and 99 are now caught by ``bist``. The run of commit d63e01b,
-with D1 fixed and its check in ``bist`` (8 min 48 s on three cores), drew the
-same mutants and gave the same result: 26 of 30 and 18 of 20, survivors 2, 10,
-23, 28, 104 and 106. So did the run of commit f49d863, with the TAP's
-four-phase status handshake and its checks in ``bist`` (7 min 38 s on three
-cores), where mutant 10 stands on line 155 of ``rodna_tap.sv``.
+24 and 29 over all modules, 104 and 106 in control logic. Mutants 93 and 99,
+which survived before the ``bist`` run checked BIST enables and held writes,
+are caught by it.
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +180,14 @@ cores), where mutant 10 stands on line 155 of ``rodna_tap.sv``.
        mutant's rule, compared at every summary write in five runs, never
        differed.
    * - 10
-     - ``rodna_tap.sv:155``, the bypass register cleared in Select-DR instead
+     - ``rodna_tap.sv:162``, the bypass register cleared in Select-DR instead
        of Capture-DR
      - equivalent. Select-DR always leads to Capture-DR or Select-IR, and
        every path into Shift-DR passes Capture-DR, where the design clears the
        register and the mutant keeps the 0 it loaded one state earlier.
        ``tdo`` shows the register only in Shift-DR, so a pass from Select-DR
        to Select-IR, which clears only the mutant's, is never seen.
-   * - 23
+   * - 24
      - ``rodna_keep_buf.sv:6``, the BIST-active flag stuck at 0, so no macro's
        functional port is blocked during BIST
      - not caught on commit 78b51e4, where D1 masked it. ``A_BIST_EN`` gives
@@ -202,7 +197,7 @@ cores), where mutant 10 stands on line 155 of ``rodna_tap.sv``.
        offer, and after BIST_START the writer offers nothing new, so with D1
        fixed the mutant's ports are the design's and the mutant is
        equivalent.
-   * - 28
+   * - 29
      - ``rodna_intake.sv:559``, picture context 0 not blocked by context 1
      - equivalent. The bit is set only when context 1 holds the picture three
        headers older than context 0's, so the block then holds four pictures.
@@ -222,7 +217,7 @@ cores), where mutant 10 stands on line 155 of ``rodna_tap.sv``.
        ``wc_y0_b``, so BIST_STATUS reads 0xDFF7. Seen to fail on the mutant
        (and with ``wc_y0_b_collar.bist_enable`` tied to 0 in a local edit).
    * - 99
-     - ``rodna_output_writer.sv:345``, ``mw_data`` loaded in every cycle
+     - ``rodna_output_writer.sv:354``, ``mw_data`` loaded in every cycle
        instead of in WORD_CAPTURE
      - caught by ``bist``: the write offered before BIST_START is held
        through the three BIST runs, whose reads of ``os_0`` and ``os_1``
