@@ -1,7 +1,7 @@
 # Read latency sweep of the throughput target (scripts/throughput.tcl): the
 # workload's B picture from random starts at each latency, after power-up and
 # after core resets, at 11, 12, 14 and 16 lanes. Outside CI and sign-off: it
-# takes about 30 minutes at seven jobs.
+# takes about 20 minutes at seven jobs.
 THROUGHPUT = build/throughput
 THROUGHPUT_JOBS = 7
 THROUGHPUT_PLAN = {11 150 200 1 16} {12 130 180 1 16} {14 100 150 1 16} {16 90 135 1 16} \

@@ -296,7 +296,11 @@ foreach lanes $lanes_list {
       set verdict FAIL
     }
   }
-  set line "lanes $lanes: target [format %.1f $limit] cycles, $runs runs; no miss and no failed run at any tested latency up to $highest"
+  if {$highest < 0} {
+    set line "lanes $lanes: target [format %.1f $limit] cycles, $runs runs; a miss or a failed run at the lowest tested latency"
+  } else {
+    set line "lanes $lanes: target [format %.1f $limit] cycles, $runs runs; no miss and no failed run at any tested latency up to $highest"
+  }
   if {$first_miss ne ""} {
     append line "; the first at $first_miss"
   }
@@ -307,7 +311,7 @@ foreach lanes $lanes_list {
       say "lanes $lanes: FAIL, the stated $stated cycles is above the highest latency tested, [lindex $latencies end]"
       set verdict FAIL
     } elseif {$stated > $highest} {
-      say "lanes $lanes: FAIL, the stated $stated cycles is above $highest"
+      say "lanes $lanes: FAIL, the stated $stated cycles is above [expr {$highest < 0 ? {every tested latency that holds (none)} : $highest}]"
       set verdict FAIL
     } else {
       say "lanes $lanes: the stated $stated cycles holds"
