@@ -90,7 +90,7 @@ cache.
 The block waits for its own writes before it reads a picture that it has just
 written, so a read request taken after a word has been taken on ``mw`` must
 return that word's data wherever the addresses meet. To hold the throughput
-target, the controller must return the first word of a read at most 196
+target, the controller must return the first word of a read at most 191
 ``clk_core`` cycles after taking the request (the specification's
 throughput section).
 

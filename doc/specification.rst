@@ -150,11 +150,13 @@ The line rate allows 137 MHz / (120 x 68 macroblocks x 30 frames/s) = 559.6
 cycles a macroblock, 560 in round figures. The target is at most 5,760 /
 ``LANES`` cycles per bidirectional macroblock, which asks for the lanes to be
 busy 5,376 / 5,760 = 93.3% of the time. The target holds while the memory
-controller returns the first word of each read at most 196 ``clk_core``
-cycles after taking the request at 11 lanes (176, 144 and 128 at 12, 14 and 16
-lanes). In RTL simulation of commit 676d6e2 (the workload case at a fixed
-latency) a bidirectional macroblock takes 504 cycles at 11 lanes up to that
-latency and 592 one cycle beyond it.
+controller returns the first word of each read at most 191 ``clk_core``
+cycles after taking the request at 11 lanes (173, 139 and 124 at 12, 14 and 16
+lanes), after power-up and after a core reset. In RTL simulation of commit
+bb61312 from random flop and memory states and clock phases (``make
+throughput``), a bidirectional macroblock takes 504 cycles at 11 lanes at
+every latency tested up to 191; from 192 some pictures have one interval of
+584 or 592 cycles, and from 197 every picture has one of 592.
 
 =====  ==================  ============  ====================  ===============
 lanes  vertical waves      lower bound   target (5,760/LANES)  margin to 559.6

@@ -309,6 +309,18 @@ Project scripts and flow runs
        routing layers)
      -
      - passes in CI on the placed design
+   * - ``throughput``
+     - read latency sweep of the throughput target at 11, 12, 14 and 16
+       lanes (``scripts/throughput.tcl``): the workload's B picture after
+       power-up and twice after a core reset, each run from a random state of
+       the flops and memories with random clock phases and gaps, every
+       latency near each limit from 16 and 64 starts and every fifth below
+       from 4, against the latencies that the specification states
+     -
+     - ``make throughput`` passes at bb61312 (6,248 runs, 18 min at seven
+       jobs): no miss and no failed run up to 191, 173, 139 and 124 cycles,
+       the first misses at 192, 174, 140 and 125; ``make throughput-bad``
+       (197 cycles stated at 11 lanes) fails as expected
    * - ``flow:place``
      - placed timing and cell count
      - B3
