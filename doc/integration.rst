@@ -195,7 +195,7 @@ static drop limit of 2% is counted from these pins inward, so the chip's drop up
 to them adds to it and must be budgeted at chip level.
 
 Every supply pin is 10 um wide and 4 um high. The table gives their centres on
-the 2,604.48 x 1,640.52 um die of run pass-27, with the origin at the south
+the 2,604.00 x 1,636.74 um die of run pass-28, with the origin at the south
 west corner. ``VDD`` lies outside ``VSS`` on both edges.
 
 .. list-table::
@@ -207,20 +207,20 @@ west corner. ``VDD`` lies outside ``VSS`` on both edges.
      - y (um)
    * - ``VDD``
      - south
-     - 434.17, 1,302.24, 2,170.31
+     - 434.09, 1,302.00, 2,169.91
      - 5.12
    * - ``VSS``
      - south
-     - 434.17, 1,302.24, 2,170.31
+     - 434.09, 1,302.00, 2,169.91
      - 11.12
    * - ``VSS``
      - north
-     - 434.17, 1,302.24, 2,170.31
-     - 1,629.40
+     - 434.09, 1,302.00, 2,169.91
+     - 1,625.62
    * - ``VDD``
      - north
-     - 434.17, 1,302.24, 2,170.31
-     - 1,635.40
+     - 434.09, 1,302.00, 2,169.91
+     - 1,631.62
 
 Test program data
 -----------------

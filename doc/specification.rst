@@ -361,7 +361,7 @@ leave its channel (an 8 um pitch left none, and global routing of pass-1
 overflowed there). TopMetal1
 vertical and TopMetal2 horizontal straps cover the whole block. ``VDDARRAY``
 joins ``VDD``. Each rail is fed only at six TopMetal2 taps, three on the north
-edge and three on the south, at 434.17, 1,302.24 and 2,170.31 um from the
+edge and three on the south, at 434.09, 1,302.00 and 2,169.91 um from the
 die's west edge (the pin table of the integration chapter). No signal uses
 TopMetal1 or TopMetal2.
 

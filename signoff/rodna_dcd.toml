@@ -43,10 +43,10 @@ sdc = ["constraints/mbist.sdc"]
 # the six TopMetal2 taps of each rail, three north and three south, at their centres
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 434.17, 5.12], ["TopMetal2", 1302.24, 5.12], ["TopMetal2", 2170.31, 5.12],
-  ["TopMetal2", 434.17, 1635.4], ["TopMetal2", 1302.24, 1635.4], ["TopMetal2", 2170.31, 1635.4]]
-sources.VSS = [["TopMetal2", 434.17, 11.12], ["TopMetal2", 1302.24, 11.12], ["TopMetal2", 2170.31, 11.12],
-  ["TopMetal2", 434.17, 1629.4], ["TopMetal2", 1302.24, 1629.4], ["TopMetal2", 2170.31, 1629.4]]
+sources.VDD = [["TopMetal2", 434.09, 5.12], ["TopMetal2", 1302.0, 5.12], ["TopMetal2", 2169.91, 5.12],
+  ["TopMetal2", 434.09, 1631.62], ["TopMetal2", 1302.0, 1631.62], ["TopMetal2", 2169.91, 1631.62]]
+sources.VSS = [["TopMetal2", 434.09, 11.12], ["TopMetal2", 1302.0, 11.12], ["TopMetal2", 2169.91, 11.12],
+  ["TopMetal2", 434.09, 1625.62], ["TopMetal2", 1302.0, 1625.62], ["TopMetal2", 2169.91, 1625.62]]
 
 # The kit's main deck runs whole. Its extra rules (latch-up and the maximal deck),
 # which a release leaves out above 10,000 cells, had not ended after 2 h 20 min
