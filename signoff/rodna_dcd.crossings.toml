@@ -56,7 +56,7 @@ reason = "the asynchronous core reset enters the two-stage u_core_reset_sync, wh
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.state", "u_tap.instruction", "u_tap.chain_select", "u_tap.bist_start", "u_tap.status_freeze", "u_tap.u_status_frozen_sync.stage1", "u_tap.u_status_frozen_sync.stage2", "u_tap.status_word", "u_tap.status_tck", "u_tap.tdo"]
+to = ["u_tap.state", "u_tap.instruction", "u_tap.chain_select", "u_tap.bist_start", "u_tap.status_freeze", "u_tap.u_status_frozen_sync.stage1", "u_tap.u_status_frozen_sync.q", "u_tap.status_word", "u_tap.status_tck", "u_tap.tdo"]
 reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 defines it. With tms high while trst_n rises, as the standard asks, the controller stays in Test-Logic-Reset and every flop that trst_n clears loads its reset value again at the next tck edge"
 
 # fabric and core
