@@ -56,7 +56,9 @@ route: grt
 
 # the ECO's third round starts from the fill stage's database, kept aside once;
 # the fourth repairs, with extracted parasitics, what the third timed by
-# estimate (pass-16), and runs again whenever the third does
+# estimate (pass-16), and runs again whenever the third does. The fifth, a
+# stage of its own (finish), steps up drivers over their capacitance limit by
+# the extraction, from the fourth's database kept aside once (pass-28)
 final: route
 	$(STAMPS) check $(WORK)
 	test -e $(RESULTS)/5_route_eco_3.done || { \
@@ -67,6 +69,11 @@ final: route
 	test -e $(RESULTS)/5_route_eco_4.done || { \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extra_round.tcl RUN_LOG_NAME_STEM=5_route_eco_4 ECO_MARK=5_route_eco_4 && \
 	  test -e $(RESULTS)/5_route_eco_4.done; }
+	$(STAMPS) record $(WORK)
+	test -e $(RESULTS)/5_route_eco_5.done || { \
+	  { test -e $(RESULTS)/5_route_pre_eco_5.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco_5.odb; } && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_capacitance.tcl RUN_LOG_NAME_STEM=5_route_eco_5 && \
+	  test -e $(RESULTS)/5_route_eco_5.done; }
 	$(ORFS) finish
 	$(STAMPS) record $(WORK)
 

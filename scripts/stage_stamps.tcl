@@ -24,7 +24,8 @@ set stages {
   cts 4_cts.odb {4_*} {flow {cts.mk pre_cts.tcl post_cts.tcl clock_tree_edits.tcl clock_balance.tcl} scripts {clock_tree.tcl}}
   grt 5_1_grt.odb {5_1_* route.guide} {flow {route.mk pre_global_route.tcl macro_antennas.tcl}}
   route 5_route.odb {5_2_* 5_3_* 5_route* 5_eco_*} {flow {eco.tcl eco_load.tcl eco_round.tcl repair_design.tcl unrouted.tcl} scripts {clock_arrivals.tcl}}
-  final 6_final.odb {6_* 5_route_eco_3.done} {flow {eco_final_round.tcl eco_extra_round.tcl}}
+  final 5_route_eco_4.done {5_route_eco_3.done 5_route_eco_4.done 5_route_pre_eco_5.odb} {flow {eco_final_round.tcl eco_extra_round.tcl}}
+  finish 6_final.odb {6_* 5_route_eco_5.done} {flow {eco_capacitance.tcl}}
 }
 
 # content and the path below the project's root, so that a key holds in any
