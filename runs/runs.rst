@@ -377,6 +377,26 @@ Runs
      - 0 (main deck)
      - 79,773
      - 1.324
+   * - pass-28
+     - 13b04cd, clean checkout; sign-off at ce9564e
+     - sign-off, FAIL on electrical (one pin at 328.5 fF against 300 fF, capture mode); ended by the out-of-memory killer before drc, lvs and ir reported
+     - +0.240 (sign-off)
+     - 0
+     - +0.081 (slow), +0.052 (fast)
+     - 0
+     - not reported
+     - not read
+     - not read
+   * - pass-29 (release 1.3)
+     - 628ce9f with pass-28's build folder (stages to the fourth ECO round kept by their stamps); release run at 6f6f129
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +0.240 (sign-off)
+     - 0
+     - +0.081 (slow), +0.052 (fast)
+     - 0
+     - 0 (main deck)
+     - 79,306
+     - 1.324
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) on ``clk_core``,
 hold is the worst at the fast corner, all with ideal clocks and placement
@@ -390,4 +410,4 @@ recorded there too), ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``,
 (the clock-tree trials of release 1.1), ``pass_18.rst``, ``pass_19.rst``,
 ``pass_20.rst``, ``pass_21.rst`` (the ECO trials too), ``pass_22.rst`` (trial
 t22 and pass-23 too), ``pass_24.rst`` (trials t24 and t24e, pass-24e, pass-25
-and pass-26 too), ``pass_27.rst`` and ``correlation.rst``.
+and pass-26 too), ``pass_27.rst``, ``pass_28.rst`` (pass-29 too) and ``correlation.rst``.
