@@ -195,7 +195,7 @@ static drop limit of 2% is counted from these pins inward, so the chip's drop up
 to them adds to it and must be budgeted at chip level.
 
 Every supply pin is 10 um wide and 4 um high. The table gives their centres on
-the 2,604.00 x 1,636.74 um die of run pass-28, with the origin at the south
+the 2,604.00 x 1,636.74 um die of run pass-29, with the origin at the south
 west corner. ``VDD`` lies outside ``VSS`` on both edges.
 
 .. list-table::
@@ -321,18 +321,20 @@ the BIST run length, one line a row, with fields separated by spaces.
 ``make final-bist`` replays the steps of this file on the final netlist, so
 the sequence that the test program uses is the one that has been simulated.
 
-Open items at release 1.2
+Open items at release 1.3
 -------------------------
 
-Release 1.2 is commit 81353bc. Its run, pass-27, is ``make signoff`` from a
-fresh clone, which printed SIGNOFF PASS, and again under ``--release``. The
-hand-off views come from pass-27's database, built within that ``make
-signoff``, where all their checks pass. Earlier releases (1.1 at 2259f07,
+Release 1.3 is commit 6f6f129. Its run, pass-29, is ``make signoff`` at
+628ce9f, which printed SIGNOFF PASS, and again under ``--release``. The
+hand-off views come from pass-29's database, built within that ``make
+signoff``, where all their checks pass. Release 1.3 has the same function
+and ports as release 1.2 (81353bc); its TAP's status synchronizer sits
+behind a wrapper, and its layout is new. Earlier releases (1.1 at 2259f07,
 1.0 at 652bdaa) stay buildable, but their TAP can capture a BIST_STATUS word
 that mixes bits from before and after a change of the status, which release
-1.2 mends; a test program written for them reads release 1.2 the same way.
-The items below are open; the chip must allow for them until a later run
-clears them.
+1.2 mends; a test program written for them reads releases 1.2 and 1.3 the
+same way. The items below are open; the chip must allow for them until a
+later run clears them.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +343,7 @@ clears them.
      - state
      - meaning for the chip
    * - physical checks
-     - the kit's extra DRC rules have no verdict on pass-27's database (a run was stopped before it ended); release 1.1's database passed them (3 of 3). The main deck has 0 markers. Density rules not run (no metal fill yet)
+     - the kit's extra DRC rules have no verdict on pass-29's database (not run: they take about three hours here); release 1.1's database passed them (3 of 3). The main deck has 0 markers. Density rules not run (no metal fill yet)
      - the chip's fill and density checks must cover the block
 
 Hand-off views
